@@ -1,0 +1,157 @@
+Kasai-NC design review
+======================
+
+Before design work, the plan was read by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below was shown
+with a concrete failing case, and the plan was fixed before the RTL. Rows R1
+to R13 and the finding that was not accepted come from that review. Rows S1 to
+S3 come from a second reading of the fixed plan, which also worked cases by
+hand and ran nothing. Every fix is carried by *Kasai-NC specification* and
+*Kasai-NC interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A flit at ``ingress_data`` in cycle 0 passed a port register, four
+       stations and the core input register, reaching ``u_core7`` at edge 6
+       with nothing to spare. The planned repeater register made it 7.
+     - serious
+     - ``u_station0`` stands in the south band and its registers are the
+       port registers, so ingress takes 5 cycles and egress 4. A failing hop
+       gets repeaters or a better layer, never a register.
+     - ``FIGURE ingress_latency_cycles`` and ``egress_latency_cycles`` of the
+       top bench, and the same cycle counts on the flat routed netlist
+   * - R2
+     - Slot A for ``u_core0`` and slot B for ``u_core7`` in one flit. Both
+       cores received the whole flit and applied both rows.
+     - serious
+     - Each copy keeps only the slots meant for its destination, a copy with
+       no valid slot is not sent, and the core ignores the mask.
+     - a top bench case over every pair of cores, and the spine model
+   * - R3
+     - An end flit right behind a row of 1,024 synapses started the sweep
+       while the row still streamed. The sweep missed the row and fought it
+       for the bank read ports.
+     - serious
+     - The end flit holds the head of the event FIFO until the datapath has
+       drained, and stays there until the sweep ends.
+     - core bench cases, and the scatter-add model
+   * - R4
+     - With outputs routed back into the cluster, a next-timestep flit for a
+       core that is still sweeping stopped all ingress, the router stopped
+       taking egress and no sweep could end.
+     - serious
+     - An integration contract. The router takes egress without waiting on
+       the cluster's ingress, sized as in S3.
+     - the integration contract, and a top bench case with every core
+       sweeping while egress and ingress are blocked
+   * - R5
+     - ``rst_n`` fell just after an edge with ``ingress_valid`` high.
+       ``ingress_ready``, a flop with synchronous reset, stayed high one more
+       edge and the router counted a flit that the reset threw away. A reset
+       shorter than a ring period could also pass without the ring node
+       seeing it.
+     - serious
+     - Every ready and accept output is held low by the synchronized reset,
+       and ``rst_n`` has a minimum length in ``ring_clk`` periods. Since S2
+       that reset asserts on the clock, and a transfer taken in the edges
+       before the domain is in reset is discarded with the rest of the
+       traffic in flight.
+     - reset cases in both benches
+   * - R6
+     - With every flop starting unknown, a clock gate's latch held X and its
+       enable stayed low through reset, so the registers behind it never saw
+       a reset edge. An unknown write enable wipes a macro in the kit's model.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into the enable.
+     - the four-state simulation
+   * - R7
+     - Two synapse macros and a lookup macro made a 210 um column in a 220 um
+       core. About 480 nets had to cross about 305 usable tracks beside it.
+     - serious
+     - Columns of two synapse macros (168 um), with the lookup macros on the
+       spine side.
+     - the core's global route without overflow, and its congestion map
+   * - R8
+     - The target recurrence with its nine-operand sum came to about 857 ps at
+       RVT, and the multiply with its final add to about 880 ps.
+     - serious
+     - TS forms the prefix sums and their total a stage ahead, the multiply
+       ends MU0 in carry-save form, and the fetch stall comes from
+       registered queue counts.
+     - placed timing, and the SLVT count
+   * - R9
+     - Macro power alone is 236 mW over the strip. The kit's measured drop,
+       scaled to this density, used almost all of a 2.0% share at the top
+       before any logic power.
+     - serious
+     - The split is 2.25% at the top and 0.75% in a core, and each bump,
+       50 um apart for each rail, is fed as its pad area on the M9 straps.
+     - the IR drop at both levels
+   * - R10
+     - A 100 x 220 um core is 62% full at the cell estimate, not 60%.
+     - minor
+     - About 100 x 230 um, set from the first synthesis.
+     - the utilization script at the floorplan
+   * - R11
+     - A 10-bit row length cannot reach all 1,024 neurons.
+     - minor
+     - The length has 11 bits and the target base 7 bits in units of eight
+       neurons.
+     - a bench case with a row of 1,024 synapses
+   * - R12
+     - Weighting each station's upstream input by the number of cores above
+       it gave ``u_core0`` and ``u_core7`` a share of 1 to 6 when only they
+       had traffic.
+     - minor
+     - The weight counts only the cores above that have flits waiting.
+     - a top bench case
+   * - R13
+     - The platform's list of cells not to use bars every scan flop and
+       clock gate.
+     - minor
+     - The flow's own settings allow them.
+     - the CI check of scan chains and clock gates
+   * - not accepted
+     - A reviewer read the kit as shipping a model of ``fakeram7_128x64``.
+     - none
+     - The kit's Verilog for that macro is an empty black box, so the project
+       writes its own model, as planned.
+     - none needed
+   * - S1
+     - An idle core gets one spike and then the end flit. The spike leaves
+       the FIFO for LK0 in cycle 0, the end flit is at the head in cycle 1,
+       every listed drain condition holds and the sweep starts. The spike
+       reaches BK0 about nine cycles later.
+     - serious
+     - The drain also waits for LK0, LK1, a looked-up row not yet fetched,
+       FD and the spare queue entry.
+     - a core bench case (one spike then the end flit on an idle core), and
+       the scatter-add model
+   * - S2
+     - The asynchronous assertion of a reset reached synchronous data pins,
+       clock-gate enables and memory controls. A write enable could stay high
+       while address bits changed, a gate whose enable changed at the edge
+       could give a runt pulse, and ``ingress_ready`` could change inside the
+       router's setup window.
+     - serious
+     - The reset is registered again in each domain (two more stages), and
+       only that output resets registers, opens clock gates and gates ready
+       signals.
+     - reset cases in both benches, and the crossing check
+   * - S3
+     - Each core's FIFO can hold an end flit, a spike and another end flit.
+       One end of timestep can make the eight cores emit 8 x (512 + 1) =
+       4,104 flits, and two make 8,208, so buffering for 4,096 flits can
+       deadlock.
+     - serious
+     - The contract asks for 4,104 flits of buffering for each outstanding
+       end of timestep, or a separate traffic class for egress.
+     - the R4 bench case, and the contract text
