@@ -1,0 +1,20 @@
+// Last-sent values, wrapper of the 128x64 single-port memory
+module last_sent_ram (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [6:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    fakeram7_128x64 u_macro (
+        .rd_out  (read_data),
+        .addr_in (address),
+        .we_in   (write_enable),
+        .wd_in   (write_data),
+        .clk     (clk),
+        .ce_in   (enable)
+    );
+
+endmodule
