@@ -1,0 +1,61 @@
+include = "signoff/neuron_core.limits.toml"
+design = "designs/neuron_core.json"
+
+[files]
+synth = "build/flow/neuron_core/results/asap7/neuron_core/base/1_2_yosys.v"
+def = "build/flow/neuron_core/results/asap7/neuron_core/base/6_final.def"
+gds = "build/flow/neuron_core/results/asap7/neuron_core/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/neuron_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/neuron_core_shift.sdc"]
+
+# Port budgets of the partition, derived from the station timing in the specification
+[[timing.port]]
+name = ["event_in_*", "event_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.408]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
