@@ -1,0 +1,4 @@
+# Protocol models, run outside CI
+.PHONY: model
+model:
+	sh model/run_models.sh
