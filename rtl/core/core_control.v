@@ -81,7 +81,7 @@ module core_control (
     reg        abandon_q;
     reg        clear_hold_q;
     reg        sweep_active_q;
-    reg  [2:0] wait_target_q;
+    reg  [3:0] wait_target_q;
 
     // idle check
     wire datapath_busy;
@@ -110,18 +110,18 @@ module core_control (
     // access
     wire access_finished;
 
-    assign access_finished = (wait_target_q == 3'd0) ? lookup_access_done :
-                             (wait_target_q == 3'd1) ? synapse_access_done :
-                                                       acc_done;
+    assign access_finished = (wait_target_q[0] & lookup_access_done) | (wait_target_q[1] & synapse_access_done) |
+                             ((wait_target_q[2] | wait_target_q[3]) & acc_done);
 
     always @(posedge clk) begin
         if (!rst_n_sync) begin
+            // ring_result keeps its value: the ring node can still take an
+            // acknowledge that its synchronizer caught just before the reset.
             state_q              <= IDLE;
             armed_q              <= 1'b0;
             abandon_q            <= 1'b0;
             clear_hold_q         <= 1'b0;
             ring_acknowledge     <= 1'b0;
-            ring_result          <= 2'b00;
             lookup_access_valid  <= 1'b0;
             synapse_access_valid <= 1'b0;
             acc_valid            <= 1'b0;
@@ -213,7 +213,7 @@ module core_control (
     // access fields, held from the ring request
     always @(posedge clk) begin
         if (pending) begin
-            wait_target_q        <= ring_target;
+            wait_target_q        <= 4'b0001 << ring_target[1:0];
             lookup_access_write  <= (ring_command == WRITE);
             synapse_access_write <= (ring_command == WRITE);
             acc_write            <= (ring_command == WRITE);
@@ -228,12 +228,10 @@ module core_control (
         if (pending && ring_command == READ && ring_target == 3'd4) begin
             ring_read_data <= {120'd0, register_value};
         end else if (state_q == WAIT && access_finished) begin
-            case (wait_target_q)
-                3'd0:    ring_read_data <= {64'd0, lookup_read_data};
-                3'd1:    ring_read_data <= synapse_read_data;
-                3'd2:    ring_read_data <= {96'd0, acc_rdata[31:0]};
-                default: ring_read_data <= {64'd0, acc_rdata};
-            endcase
+            ring_read_data <= ({64'd0, lookup_read_data} & {128{wait_target_q[0]}}) |
+                              (synapse_read_data & {128{wait_target_q[1]}}) |
+                              ({96'd0, acc_rdata[31:0]} & {128{wait_target_q[2]}}) |
+                              ({64'd0, acc_rdata} & {128{wait_target_q[3]}});
         end
     end
 

@@ -73,12 +73,14 @@ module event_input (
     reg  [3:0]  count_q;
 
     wire [2:0]  second_pointer;
-    wire [3:0]  count_next;
+    wire [3:0]  count_pushed;
+    wire [3:0]  count_reserved;
     wire        pop_taken;
 
     assign second_pointer = write_pointer_q + 3'd1;
     assign pop_taken      = pop & head_valid;
-    assign count_next     = count_q + {3'd0, push_first} + {3'd0, push_second} - {3'd0, pop_taken};
+    assign count_pushed   = count_q + {3'd0, push_first} + {3'd0, push_second};
+    assign count_reserved = count_pushed + (ready_q ? 4'd2 : 4'd0);
 
     wire fifo_clk;
 
@@ -112,8 +114,14 @@ module event_input (
         end else begin
             write_pointer_q <= write_pointer_q + {2'd0, push_first} + {2'd0, push_second};
             read_pointer_q  <= read_pointer_q + {2'd0, pop_taken};
-            count_q         <= count_next;
-            ready_q         <= (count_next + (ready_q ? 4'd2 : 4'd0)) <= 4'd6;
+            // pop is late, so it only picks between the two results
+            if (pop_taken) begin
+                count_q <= count_pushed - 4'd1;
+                ready_q <= (count_reserved <= 4'd7);
+            end else begin
+                count_q <= count_pushed;
+                ready_q <= (count_reserved <= 4'd6);
+            end
         end
     end
 

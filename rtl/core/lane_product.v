@@ -1,57 +1,54 @@
-// Signed 8x8 product in carry-save form (Baugh-Wooley rows, 3:2 tree)
+// Signed 8x8 product in carry-save form, radix-4 Booth rows
 module lane_product (
     input  wire [7:0]  weight,
-    input  wire [7:0]  delta,
+    input  wire [3:0]  booth_one,
+    input  wire [3:0]  booth_two,
+    input  wire [3:0]  booth_negative,
     output wire [15:0] sum,
     output wire [15:0] carry
 );
 
     // partial product rows
-    // The sign rows are inverted, and the constant 2^15 + 2^8 that this
-    // leaves is placed in the free bits 8 of row 0 and 15 of row 7.
-    wire [15:0] row [0:7];
+    // Each row is the 9-bit signed digit times weight, inverted for a negative
+    // digit, with its sign bit flipped. The +1 of each negative digit goes
+    // into a free bit of the next row, and the constant 0xAB00 undoes the
+    // flipped sign bits (modulo 2^16).
+    wire [8:0]  weight_one;
+    wire [8:0]  weight_two;
+    wire [8:0]  digit_row [0:3];
+    wire [15:0] row [0:4];
 
-    genvar j;
+    assign weight_one = {weight[7], weight};
+    assign weight_two = {weight, 1'b0};
+
+    genvar k;
     generate
-        for (j = 0; j < 7; j = j + 1) begin : g_row
-            wire [7:0] bits;
-            assign bits = {~(weight[7] & delta[j]), weight[6:0] & {7{delta[j]}}};
-            if (j == 0) begin : g_first
-                assign row[j] = {7'd0, 1'b1, bits};
-            end else begin : g_other
-                assign row[j] = {{(8-j){1'b0}}, bits, {j{1'b0}}};
-            end
+        for (k = 0; k < 4; k = k + 1) begin : g_digit
+            wire [8:0] selected;
+            assign selected     = (weight_one & {9{booth_one[k]}}) | (weight_two & {9{booth_two[k]}});
+            assign digit_row[k] = (selected ^ {9{booth_negative[k]}}) ^ 9'h100;
         end
     endgenerate
 
-    assign row[7] = {1'b1, weight[7] & delta[7], ~(weight[6:0] & {7{delta[7]}}), 7'd0};
+    assign row[0] = {7'd0, digit_row[0]};
+    assign row[1] = {5'd0, digit_row[1], 1'b0, booth_negative[0]};
+    assign row[2] = {3'd0, digit_row[2], 1'b0, booth_negative[1], 2'd0};
+    assign row[3] = {1'b0, digit_row[3], 1'b0, booth_negative[2], 4'd0};
+    assign row[4] = 16'hab00 | {9'd0, booth_negative[3], 6'd0};
 
-    // 3:2 compressor tree, 8 rows to 2
-    wire [15:0] sum1a;
-    wire [15:0] carry1a;
-    wire [15:0] sum1b;
-    wire [15:0] carry1b;
-    wire [15:0] sum2a;
-    wire [15:0] carry2a;
-    wire [15:0] sum2b;
-    wire [15:0] carry2b;
-    wire [15:0] sum3;
-    wire [15:0] carry3;
+    // 3:2 compressor tree, 5 rows to 2
+    wire [15:0] sum1;
+    wire [15:0] carry1;
+    wire [15:0] sum2;
+    wire [15:0] carry2;
 
-    assign sum1a   = row[0] ^ row[1] ^ row[2];
-    assign carry1a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    assign sum1b   = row[3] ^ row[4] ^ row[5];
-    assign carry1b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    assign sum1   = row[0] ^ row[1] ^ row[2];
+    assign carry1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
 
-    assign sum2a   = sum1a ^ carry1a ^ sum1b;
-    assign carry2a = ((sum1a & carry1a) | (sum1a & sum1b) | (carry1a & sum1b)) << 1;
-    assign sum2b   = carry1b ^ row[6] ^ row[7];
-    assign carry2b = ((carry1b & row[6]) | (carry1b & row[7]) | (row[6] & row[7])) << 1;
+    assign sum2   = sum1 ^ carry1 ^ row[3];
+    assign carry2 = ((sum1 & carry1) | (sum1 & row[3]) | (carry1 & row[3])) << 1;
 
-    assign sum3    = sum2a ^ carry2a ^ sum2b;
-    assign carry3  = ((sum2a & carry2a) | (sum2a & sum2b) | (carry2a & sum2b)) << 1;
-
-    assign sum     = sum3 ^ carry3 ^ carry2b;
-    assign carry   = ((sum3 & carry3) | (sum3 & carry2b) | (carry3 & carry2b)) << 1;
+    assign sum    = sum2 ^ carry2 ^ row[4];
+    assign carry  = ((sum2 & carry2) | (sum2 & row[4]) | (carry2 & row[4])) << 1;
 
 endmodule

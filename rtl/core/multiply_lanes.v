@@ -1,7 +1,7 @@
 // Multiply lanes (MU0, MU1)
 //
-// MU0 forms each lane's signed product of spike delta and weight in
-// carry-save form, and MU1 adds the two halves, sign-extends the product to
+// The target sums hand over each lane's product in carry-save form. MU0 adds
+// the two halves into the 16-bit signed product, and MU1 sign-extends it to
 // 32 bits and shifts it left by the row's exponent. The MU1 registers are the
 // word offered to the scatter-add, held while lq_stall_q is high.
 module multiply_lanes #(
@@ -14,10 +14,10 @@ module multiply_lanes #(
 
     input  wire                tg_valid,
     input  wire [10*LANES-1:0] tg_target,
-    input  wire [8*LANES-1:0]  tg_weight,
+    input  wire [16*LANES-1:0] tg_sum,
+    input  wire [16*LANES-1:0] tg_carry,
     input  wire [LANES-1:0]    tg_mask,
     input  wire [3:0]          tg_exponent,
-    input  wire [7:0]          tg_delta,
 
     output reg                 mu_valid,
     output reg  [LANES-1:0]    mu_lane_valid,
@@ -33,8 +33,7 @@ module multiply_lanes #(
 
     // MU0
     reg                 mu0_valid_q;
-    reg  [16*LANES-1:0] mu0_sum_q;
-    reg  [16*LANES-1:0] mu0_carry_q;
+    reg  [16*LANES-1:0] mu0_product_q;
     reg  [10*LANES-1:0] mu0_target_q;
     reg  [LANES-1:0]    mu0_mask_q;
     reg  [3:0]          mu0_exponent_q;
@@ -62,19 +61,8 @@ module multiply_lanes #(
     genvar i;
     generate
         for (i = 0; i < LANES; i = i + 1) begin : g_mu0
-            wire [15:0] sum;
-            wire [15:0] carry;
-
-            lane_product u_product (
-                .weight (tg_weight[8*i+7:8*i]),
-                .delta  (tg_delta),
-                .sum    (sum),
-                .carry  (carry)
-            );
-
             always @(posedge mu0_clk) begin
-                mu0_sum_q[16*i+15:16*i]   <= sum;
-                mu0_carry_q[16*i+15:16*i] <= carry;
+                mu0_product_q[16*i+15:16*i] <= tg_sum[16*i+15:16*i] + tg_carry[16*i+15:16*i];
             end
         end
     endgenerate
@@ -116,7 +104,7 @@ module multiply_lanes #(
             wire [15:0] product;
             wire [31:0] extended;
 
-            assign product  = mu0_sum_q[16*i+15:16*i] + mu0_carry_q[16*i+15:16*i];
+            assign product  = mu0_product_q[16*i+15:16*i];
             assign extended = {{16{product[15]}}, product};
 
             always @(posedge mu1_clk) begin

@@ -69,6 +69,7 @@ module neuron_core (
     // row lookup
     wire        row_take;
     wire        row_valid;
+    wire        row_single;
     wire [9:0]  row_first;
     wire [6:0]  row_last_word;
     wire [7:0]  row_last_mask;
@@ -99,6 +100,7 @@ module neuron_core (
         .hold              (hold),
         .row_take          (row_take),
         .row_valid         (row_valid),
+        .row_single        (row_single),
         .row_first         (row_first),
         .row_last_word     (row_last_word),
         .row_last_mask     (row_last_mask),
@@ -135,6 +137,7 @@ module neuron_core (
         .scan_en           (scan_en),
         .lq_stall_q        (lq_stall_q),
         .row_valid         (row_valid),
+        .row_single        (row_single),
         .row_first         (row_first),
         .row_last_word     (row_last_word),
         .row_last_mask     (row_last_mask),
@@ -159,13 +162,13 @@ module neuron_core (
     );
 
     // target sums
-    wire        tg_valid;
-    wire [79:0] tg_target;
-    wire [63:0] tg_weight;
-    wire [7:0]  tg_mask;
-    wire [3:0]  tg_exponent;
-    wire [7:0]  tg_delta;
-    wire        target_busy;
+    wire         tg_valid;
+    wire [79:0]  tg_target;
+    wire [127:0] tg_sum;
+    wire [127:0] tg_carry;
+    wire [7:0]   tg_mask;
+    wire [3:0]   tg_exponent;
+    wire         target_busy;
 
     target_sums u_target (
         .clk         (clk),
@@ -181,10 +184,10 @@ module neuron_core (
         .fd_delta    (fd_delta),
         .tg_valid    (tg_valid),
         .tg_target   (tg_target),
-        .tg_weight   (tg_weight),
+        .tg_sum      (tg_sum),
+        .tg_carry    (tg_carry),
         .tg_mask     (tg_mask),
         .tg_exponent (tg_exponent),
-        .tg_delta    (tg_delta),
         .busy        (target_busy)
     );
 
@@ -202,10 +205,10 @@ module neuron_core (
         .lq_stall_q    (lq_stall_q),
         .tg_valid      (tg_valid),
         .tg_target     (tg_target),
-        .tg_weight     (tg_weight),
+        .tg_sum        (tg_sum),
+        .tg_carry      (tg_carry),
         .tg_mask       (tg_mask),
         .tg_exponent   (tg_exponent),
-        .tg_delta      (tg_delta),
         .mu_valid      (mu_valid),
         .mu_lane_valid (mu_lane_valid),
         .mu_target     (mu_target),

@@ -3,11 +3,14 @@
 // Every byte passes from the input register at the pins to the output
 // register two ring_clk cycles later. A packet that addresses this core hands
 // its access to the core clock domain as a request held high with its fields
-// held stable, and the core answers with an acknowledge, a result and read
-// data held until the request falls. Reads and clears are requested as soon
-// as the address is in, writes once the last data byte is in, and the answer
-// must be back before the first data byte or the status byte leaves. The
-// core's reset is synchronized here so that a core in reset is answered at once.
+// held stable, and the core answers with an acknowledge held until the request
+// falls. The result and read data stay unchanged until the core takes its next
+// request, even across a core reset, so the request falls as soon as the
+// answer is seen and a later core reset no longer changes the status. Reads
+// and clears are requested as soon as the address is in, writes once the last
+// data byte is in, and the answer must be back before the first data byte or
+// the status byte leaves. The core's reset is synchronized here so that a core
+// in reset is answered at once.
 module ring_node (
     input  wire         ring_clk,
     input  wire         ring_rst_n_sync,
@@ -196,10 +199,10 @@ module ring_node (
                 got_q    <= 1'b1;
                 status_q <= status_q | {2'b00, result};
             end
-            if (request && acknowledge_seen && !(request_live_q && live_q && live_read_q)) begin
+            if (request && acknowledge_seen) begin
                 request        <= 1'b0;
                 request_live_q <= 1'b0;
-            end else if (request && !acknowledge_seen && !core_running) begin
+            end else if (request && !core_running) begin
                 request        <= 1'b0;
                 request_live_q <= 1'b0;
                 if (request_live_q && live_q) begin

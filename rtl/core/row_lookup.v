@@ -1,12 +1,12 @@
-// Row lookup (LK0, LK1)
+// Row lookup (LK0 to LK3)
 //
 // A spike taken from the event FIFO reads its axon's entry in LK0, the
-// macro's output is registered at the end of LK1, and the entry is decoded
-// into a row of words and written to a four-entry row queue for the fetch.
-// A credit counter covers the three lookup stages and the queue, so a spike
-// is taken only when its row is sure to find room. Rows of length 0 are
-// dropped when decoded. Ring accesses use the same macro registers while the
-// core is held.
+// macro's output is registered at the end of LK1, and LK2 selects the entry
+// and registers it. LK3 decodes the entry into a row of words and writes it
+// to a six-entry row queue for the fetch. A credit counter covers the lookup
+// stages and the queue, so a spike is taken only when its row is sure to find
+// room. Rows of length 0 are dropped when decoded. Ring accesses use the same
+// macro registers while the core is held.
 module row_lookup (
     input  wire        clk,
     input  wire        rst_n_sync,
@@ -21,6 +21,7 @@ module row_lookup (
 
     input  wire        row_take,
     output wire        row_valid,
+    output wire        row_single,
     output wire [9:0]  row_first,
     output wire [6:0]  row_last_word,
     output wire [7:0]  row_last_mask,
@@ -38,16 +39,19 @@ module row_lookup (
     output wire [63:0] access_read_data
 );
 
-    localparam QUEUE_DEPTH = 4;
+    localparam QUEUE_DEPTH = 6;
 
     // credits for the lookup stages and the row queue
+    // A credit freed by the fetch in this cycle is used only in the next, so
+    // that lq_stall_q stays off the pop path. One credit more than the round
+    // trip keeps a row a cycle going.
     reg  [2:0] credit_q;
     wire       take;
     wire       drop;
     wire       push;
 
     assign take = row_take & row_valid;
-    assign pop  = head_valid & ~head_end & ~hold & ((credit_q != QUEUE_DEPTH) | take);
+    assign pop  = head_valid & ~head_end & ~hold & (credit_q != QUEUE_DEPTH);
 
     always @(posedge clk) begin
         if (!rst_n_sync) begin
@@ -161,43 +165,78 @@ module row_lookup (
         lk2_delta_q <= lk1_delta_q;
     end
 
-    // entry decode
+    // LK2: entry register
+    // The entry is registered after the macro and half select, because the
+    // select and the decode with the queue write behind it do not fit in one
+    // cycle. The credits cover this stage as well.
     wire [63:0] word;
     wire [31:0] entry;
+    reg         lk3_valid_q;
+    reg  [31:0] lk3_entry_q;
+    reg  [7:0]  lk3_delta_q;
+    wire        lk3_clk;
+
+    assign word  = lk2_macro_q ? read_data[1] : read_data[0];
+    assign entry = lk2_half_q ? word[63:32] : word[31:0];
+
+    always @(posedge clk) begin
+        if (!rst_n_sync) begin
+            lk3_valid_q <= 1'b0;
+        end else begin
+            lk3_valid_q <= lk2_valid_q;
+        end
+    end
+
+    clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (lk2_valid_q),
+        .rst_n   (rst_n_sync),
+        .scan_en (scan_en),
+        .gclk    (lk3_clk)
+    );
+
+    always @(posedge lk3_clk) begin
+        lk3_entry_q <= entry;
+        lk3_delta_q <= lk2_delta_q;
+    end
+
+    assign access_done      = lk2_access_q;
+    assign access_read_data = word;
+
+    // entry decode
     wire [10:0] length;
     wire [9:0]  length_less_one;
     wire [6:0]  last_word;
     wire [7:0]  last_mask;
     wire [2:0]  tail;
+    wire        single;
 
-    assign word             = lk2_macro_q ? read_data[1] : read_data[0];
-    assign entry            = lk2_half_q ? word[63:32] : word[31:0];
-    assign length           = entry[20:10];
-    assign length_less_one  = length[9:0] - 10'd1;
-    assign last_word        = length[10] ? 7'd127 : length_less_one[9:3];
-    assign tail             = length[10] ? 3'd0 : length[2:0];
-    assign last_mask        = (tail == 3'd0) ? 8'hff : ((8'd1 << tail) - 8'd1);
-    assign push             = lk2_valid_q & (length != 11'd0);
-    assign drop             = lk2_valid_q & (length == 11'd0);
-
-    assign access_done      = lk2_access_q;
-    assign access_read_data = word;
+    assign length          = lk3_entry_q[20:10];
+    assign length_less_one = length[9:0] - 10'd1;
+    assign last_word       = length[10] ? 7'd127 : length_less_one[9:3];
+    assign single          = ~length[10] & (length_less_one[9:3] == 7'd0);
+    assign tail            = length[10] ? 3'd0 : length[2:0];
+    assign last_mask       = (tail == 3'd0) ? 8'hff : ((8'd1 << tail) - 8'd1);
+    assign push            = lk3_valid_q & (length != 11'd0);
+    assign drop            = lk3_valid_q & (length == 11'd0);
 
     // row queue
-    reg  [43:0] queue_q [0:QUEUE_DEPTH-1];
-    reg  [1:0]  queue_write_q;
-    reg  [1:0]  queue_read_q;
-    reg  [2:0]  queue_count_q;
-    wire [43:0] queue_entry;
-    wire [43:0] queue_head;
+    // Both pointers are one-hot, so that the head is an AND-OR of the entries
+    // and the fetch can load it in the same cycle as it takes it.
+    reg  [44:0]            queue_q [0:QUEUE_DEPTH-1];
+    reg  [QUEUE_DEPTH-1:0] queue_write_q;
+    reg  [QUEUE_DEPTH-1:0] queue_read_q;
+    reg  [2:0]             queue_count_q;
+    wire [44:0]            queue_entry;
+    reg  [44:0]            queue_head;
 
-    assign queue_entry = {entry[9:0], last_word, last_mask, entry[24:21], entry[31:25], lk2_delta_q};
+    assign queue_entry = {single, lk3_entry_q[9:0], last_word, last_mask, lk3_entry_q[24:21], lk3_entry_q[31:25], lk3_delta_q};
 
     genvar q;
     generate
         for (q = 0; q < QUEUE_DEPTH; q = q + 1) begin : g_queue
             always @(posedge clk) begin
-                if (push && queue_write_q == q) begin
+                if (push && queue_write_q[q]) begin
                     queue_q[q] <= queue_entry;
                 end
             end
@@ -206,18 +245,31 @@ module row_lookup (
 
     always @(posedge clk) begin
         if (!rst_n_sync) begin
-            queue_write_q <= 2'd0;
-            queue_read_q  <= 2'd0;
+            queue_write_q <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
+            queue_read_q  <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
             queue_count_q <= 3'd0;
         end else begin
-            queue_write_q <= queue_write_q + {1'b0, push};
-            queue_read_q  <= queue_read_q + {1'b0, take};
+            if (push) begin
+                queue_write_q <= {queue_write_q[QUEUE_DEPTH-2:0], queue_write_q[QUEUE_DEPTH-1]};
+            end
+            if (take) begin
+                queue_read_q <= {queue_read_q[QUEUE_DEPTH-2:0], queue_read_q[QUEUE_DEPTH-1]};
+            end
             queue_count_q <= queue_count_q + {2'd0, push} - {2'd0, take};
         end
     end
 
-    assign queue_head    = queue_q[queue_read_q];
+    integer h;
+
+    always @(*) begin
+        queue_head = 45'd0;
+        for (h = 0; h < QUEUE_DEPTH; h = h + 1) begin
+            queue_head = queue_head | (queue_q[h] & {45{queue_read_q[h]}});
+        end
+    end
+
     assign row_valid     = (queue_count_q != 3'd0);
+    assign row_single    = queue_head[44];
     assign row_first     = queue_head[43:34];
     assign row_last_word = queue_head[33:27];
     assign row_last_mask = queue_head[26:19];

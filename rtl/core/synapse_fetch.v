@@ -15,6 +15,7 @@ module synapse_fetch (
     input  wire         lq_stall_q,
 
     input  wire         row_valid,
+    input  wire         row_single,
     input  wire [9:0]   row_first,
     input  wire [6:0]   row_last_word,
     input  wire [7:0]   row_last_mask,
@@ -74,7 +75,7 @@ module synapse_fetch (
         if (row_take) begin
             cur_address_q  <= row_first;
             cur_left_q     <= row_last_word;
-            cur_last_q     <= (row_last_word == 7'd0);
+            cur_last_q     <= row_single;
             cur_mask_q     <= row_last_mask;
             cur_first_q    <= 1'b1;
             cur_base_q     <= row_base;
@@ -133,14 +134,27 @@ module synapse_fetch (
 
     always @(posedge clk) begin
         if (access_valid) begin
-            ram_address_q    <= access_address[7:0];
-            ram_write_data_q <= access_write_data;
-            fa_macro_q       <= access_address[9:8];
+            ram_address_q <= access_address[7:0];
+            fa_macro_q    <= access_address[9:8];
         end else if (issue) begin
             ram_address_q <= cur_address_q[7:0];
             fa_macro_q    <= cur_address_q[9:8];
             fa_meta_q     <= cur_word_meta;
         end
+    end
+
+    wire write_data_clk;
+
+    clock_gate u_write_data_gate (
+        .clk     (clk),
+        .enable  (access_valid),
+        .rst_n   (rst_n_sync),
+        .scan_en (scan_en),
+        .gclk    (write_data_clk)
+    );
+
+    always @(posedge write_data_clk) begin
+        ram_write_data_q <= access_write_data;
     end
 
     // macros and their output registers
@@ -191,16 +205,24 @@ module synapse_fetch (
     // FD: the word in an output register, and the skid entry
     reg          fd_valid_q;
     reg          fd_access_q;
-    reg  [1:0]   fd_macro_q;
+    reg  [3:0]   fd_select_q;
     reg  [27:0]  fd_meta_q;
     reg          skid_valid_q;
     reg  [27:0]  skid_meta_q;
     reg  [127:0] skid_word_q;
-    wire [127:0] register_word;
+    reg  [127:0] register_word;
     wire         skid_load;
     wire         skid_clk;
 
-    assign register_word = read_data[fd_macro_q];
+    integer r;
+
+    always @(*) begin
+        register_word = 128'd0;
+        for (r = 0; r < 4; r = r + 1) begin
+            register_word = register_word | (read_data[r] & {128{fd_select_q[r]}});
+        end
+    end
+
     assign skid_load     = ~advance & out_valid_q & fd_valid_q;
 
     always @(posedge clk) begin
@@ -225,7 +247,7 @@ module synapse_fetch (
 
     always @(posedge clk) begin
         if (out_valid_q || out_access_q) begin
-            fd_macro_q <= out_macro_q;
+            fd_select_q <= 4'b0001 << out_macro_q;
             fd_meta_q  <= out_meta_q;
         end
         if (skid_load) begin

@@ -1,10 +1,12 @@
 // Target sums (TS) and target decode (TG)
 //
 // TS forms the eight prefix sums of the target deltas of a word, the last of
-// which is the word's total. TG adds the running base to them, and the base
-// of the next word is the base plus that total, so the only loop is the
-// 10-bit add of a registered total. The first word of a row starts from the
-// row's base in units of eight neurons.
+// which is the word's total, and recodes the spike delta into radix-4 Booth
+// digits. TG adds the word's base to the prefix sums and forms each lane's
+// product of weight and delta in carry-save form. The base register always
+// holds the base of the word in TS: the next word of the row gets the base
+// plus the total, and the first word of a row the row's base in units of
+// eight neurons, so the only loop is a 10-bit add of registered values.
 module target_sums #(
     parameter LANES = 8
 ) (
@@ -23,10 +25,10 @@ module target_sums #(
 
     output reg                 tg_valid,
     output reg  [10*LANES-1:0] tg_target,
-    output reg  [8*LANES-1:0]  tg_weight,
+    output reg  [16*LANES-1:0] tg_sum,
+    output reg  [16*LANES-1:0] tg_carry,
     output reg  [LANES-1:0]    tg_mask,
     output reg  [3:0]          tg_exponent,
-    output reg  [7:0]          tg_delta,
 
     output wire                busy
 );
@@ -35,40 +37,57 @@ module target_sums #(
 
     assign advance = ~lq_stall_q;
 
-    // prefix sums, log-depth
-    localparam LEVELS = (LANES > 4) ? 3 : 2;
+    // prefix sums
+    // Every prefix is its own sum of target deltas, so that synthesis can
+    // build each as a carry-save tree with one carry-propagate add.
+    reg [10*LANES-1:0] prefix;
+    reg [9:0]          running;
 
-    wire [10*LANES-1:0] level [0:LEVELS];
-    wire [10*LANES-1:0] prefix;
+    integer i;
+    integer j;
 
-    genvar i;
+    always @(*) begin
+        for (i = 0; i < LANES; i = i + 1) begin
+            running = 10'd0;
+            for (j = 0; j <= i; j = j + 1) begin
+                running = running + {2'b00, fd_word[16*j+8 +: 8]};
+            end
+            prefix[10*i +: 10] = running;
+        end
+    end
+
+    // Booth digits of the delta
+    wire [8:0] delta_bits;
+    wire [3:0] booth_one;
+    wire [3:0] booth_two;
+    wire [3:0] booth_negative;
+
+    assign delta_bits = {fd_delta, 1'b0};
+
     genvar k;
     generate
-        for (i = 0; i < LANES; i = i + 1) begin : g_step
-            assign level[0][10*i+9:10*i] = {2'b00, fd_word[16*i+15:16*i+8]};
-        end
-        for (k = 1; k <= LEVELS; k = k + 1) begin : g_level
-            for (i = 0; i < LANES; i = i + 1) begin : g_lane
-                if (i >= (1 << (k - 1))) begin : g_add
-                    assign level[k][10*i+9:10*i] = level[k-1][10*i+9:10*i] + level[k-1][10*(i-(1<<(k-1)))+9:10*(i-(1<<(k-1)))];
-                end else begin : g_pass
-                    assign level[k][10*i+9:10*i] = level[k-1][10*i+9:10*i];
-                end
-            end
+        for (k = 0; k < 4; k = k + 1) begin : g_booth
+            wire high;
+            wire middle;
+            wire low;
+            assign high              = delta_bits[2*k+2];
+            assign middle            = delta_bits[2*k+1];
+            assign low               = delta_bits[2*k];
+            assign booth_one[k]      = middle ^ low;
+            assign booth_two[k]      = (high & ~middle & ~low) | (~high & middle & low);
+            assign booth_negative[k] = high;
         end
     endgenerate
-
-    assign prefix = level[LEVELS];
 
     // TS
     reg                 ts_valid_q;
     reg  [10*LANES-1:0] ts_prefix_q;
     reg  [8*LANES-1:0]  ts_weight_q;
     reg  [LANES-1:0]    ts_mask_q;
-    reg                 ts_first_q;
-    reg  [6:0]          ts_base_q;
     reg  [3:0]          ts_exponent_q;
-    reg  [7:0]          ts_delta_q;
+    reg  [3:0]          ts_booth_one_q;
+    reg  [3:0]          ts_booth_two_q;
+    reg  [3:0]          ts_booth_negative_q;
     wire                ts_load;
     wire                ts_clk;
 
@@ -90,37 +109,41 @@ module target_sums #(
         .gclk    (ts_clk)
     );
 
+    genvar l;
     generate
-        for (i = 0; i < LANES; i = i + 1) begin : g_ts_weight
+        for (l = 0; l < LANES; l = l + 1) begin : g_ts_weight
             always @(posedge ts_clk) begin
-                ts_weight_q[8*i+7:8*i] <= fd_word[16*i+7:16*i];
+                ts_weight_q[8*l+7:8*l] <= fd_word[16*l+7:16*l];
             end
         end
     endgenerate
 
     always @(posedge ts_clk) begin
-        ts_prefix_q   <= prefix;
-        ts_mask_q     <= fd_mask;
-        ts_first_q    <= fd_first;
-        ts_base_q     <= fd_base;
-        ts_exponent_q <= fd_exponent;
-        ts_delta_q    <= fd_delta;
+        ts_prefix_q         <= prefix;
+        ts_mask_q           <= fd_mask;
+        ts_exponent_q       <= fd_exponent;
+        ts_booth_one_q      <= booth_one;
+        ts_booth_two_q      <= booth_two;
+        ts_booth_negative_q <= booth_negative;
     end
 
-    // TG: running base
+    // base of the word in TS
     reg  [9:0] base_q;
-    wire [9:0] base;
-    wire       tg_load;
-    wire       tg_clk;
+    wire [9:0] following;
 
-    assign base    = ts_first_q ? {ts_base_q, 3'b000} : base_q;
-    assign tg_load = advance & ts_valid_q;
+    assign following = ts_valid_q ? base_q + ts_prefix_q[10*LANES-1:10*LANES-10] : base_q;
 
     always @(posedge clk) begin
-        if (tg_load) begin
-            base_q <= base + ts_prefix_q[10*LANES-1:10*LANES-10];
+        if (advance) begin
+            base_q <= (fd_valid && fd_first) ? {fd_base, 3'b000} : following;
         end
     end
+
+    // TG
+    wire tg_load;
+    wire tg_clk;
+
+    assign tg_load = advance & ts_valid_q;
 
     always @(posedge clk) begin
         if (!rst_n_sync) begin
@@ -139,18 +162,30 @@ module target_sums #(
     );
 
     generate
-        for (i = 0; i < LANES; i = i + 1) begin : g_target
+        for (l = 0; l < LANES; l = l + 1) begin : g_lane
+            wire [15:0] sum;
+            wire [15:0] carry;
+
+            lane_product u_product (
+                .weight         (ts_weight_q[8*l+7:8*l]),
+                .booth_one      (ts_booth_one_q),
+                .booth_two      (ts_booth_two_q),
+                .booth_negative (ts_booth_negative_q),
+                .sum            (sum),
+                .carry          (carry)
+            );
+
             always @(posedge tg_clk) begin
-                tg_target[10*i+9:10*i] <= base + ts_prefix_q[10*i+9:10*i];
+                tg_target[10*l+9:10*l] <= base_q + ts_prefix_q[10*l+9:10*l];
+                tg_sum[16*l+15:16*l]   <= sum;
+                tg_carry[16*l+15:16*l] <= carry;
             end
         end
     endgenerate
 
     always @(posedge tg_clk) begin
-        tg_weight   <= ts_weight_q;
         tg_mask     <= ts_mask_q;
         tg_exponent <= ts_exponent_q;
-        tg_delta    <= ts_delta_q;
     end
 
     assign busy = ts_valid_q | tg_valid;
