@@ -70,7 +70,7 @@
    "+test=slots +ring_ns=5",
    "+test=drain +ring_ns=2.5",
    "+test=egress +ring_ns=2.5",
-   "+test=ring +ring_ns=5",
+   "+test=ring +ring_ns=2.5",
    "+test=reset_core +ring_ns=10",
    "+test=reset_ring +ring_ns=5",
    "+test=reset_min +ring_ns=10",

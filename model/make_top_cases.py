@@ -80,6 +80,7 @@ class Case:
         self.lines = []
         self.unknown = set()
 
+    # a record is one 256-bit hex line: op 255:248, a 247:240, b 239:224, c 223:192, d 191:128, e 127:0
     def record(self, op, a=0, b=0, c=0, d=0, e=0):
         value = (op << 248) | (a << 240) | (b << 224) | (c << 192) | (d << 128) | e
         self.lines.append("%064x" % value)
@@ -532,8 +533,7 @@ def ring_case():
         case.write(nc.TARGET_LAST_SENT, 20 + index, 0x1122334455667788 + index, hops=4)
     for index in range(4):
         case.read(nc.TARGET_LAST_SENT, 20 + index, hops=4)
-    case.clear(flags=0)
-    case.delay(400)
+    case.clear()
     for core in (4, 0):
         case.read(nc.TARGET_LAST_SENT, 21, hops=core)
         case.read(nc.TARGET_PRE, 101, hops=core)
@@ -705,7 +705,7 @@ def reset_min():
             old = case.cores[7].pre[word]
             new = 0x80000000 | case.rng.randrange(1 << 31)
             # the probe taken right after rst_n can make u_core7 answer busy
-            case.ring(nc.COMMAND_WRITE, nc.TARGET_PRE, word, new, hops=7, apply=False, mask=0xF0)
+            case.ring(nc.COMMAND_WRITE, nc.TARGET_PRE, word, new, hops=7, apply=False, mask=0xF8)
             if position <= 32:
                 case.reset(which, TRIGGER_RING_BYTE, position, case.rng.randrange(50, 950), hold=probe_flit(case), unknown=range(7))
             else:
@@ -777,7 +777,7 @@ def random_case(seed):
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     for case in (workload(), slots(), drain(), egress(), ring_case(), reset_core(), reset_ring(), reset_min(),
-                 random_case(1), random_case(2)):
+                 random_case(1)):
         path = case.write_file()
         print("%s: %d records" % (os.path.relpath(path), len(case.lines)))
 

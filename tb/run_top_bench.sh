@@ -39,14 +39,16 @@ while read -r name plusargs; do
     fi
     end=$(date +%s.%N)
     result=$(grep -E '^BENCH (PASS|FAIL)' "$build/$name.log" | tail -1)
-    [ "$(tail -1 "$build/$name.log")" = "BENCH PASS" ] || { failed=1; result="${result:-no result}"; }
+    # the verdict is the bench's last line, ahead of the simulator's own closing report
+    last=$(grep -v -e '^- ' -e '^\s*$' "$build/$name.log" | tail -1)
+    [ "$last" = "BENCH PASS" ] || { failed=1; result="${result:-no result}"; }
     printf '%-24s %-10s %6.2f s  %s\n' "$name" "$result" "$(echo "$end - $start" | bc)" "$(grep FIGURE "$build/$name.log" | tr '\n' ' ')"
 done <<'RUNS'
 workload +test=workload +ring_ns=2.5
 slots +test=slots +ring_ns=5
 drain +test=drain +ring_ns=2.5
 egress +test=egress +ring_ns=2.5
-ring +test=ring +ring_ns=5
+ring +test=ring +ring_ns=2.5
 reset_core +test=reset_core +ring_ns=10
 reset_ring +test=reset_ring +ring_ns=5
 reset_min +test=reset_min +ring_ns=10
