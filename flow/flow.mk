@@ -1,0 +1,99 @@
+# Layout flow of neuron_core, included from the top Makefile
+#
+# Each stage is redone when the content of its inputs changes: the stamps below are
+# rewritten only when a checksum of the inputs moves.
+
+CORE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CORE_REPO_DIR := $(abspath $(CORE_FLOW_DIR)/..)
+include $(CORE_REPO_DIR)/tools/tools.mk
+
+CORE_BUILD ?= $(CORE_REPO_DIR)/build/flow/neuron_core
+CORE_RTL ?= $(sort $(wildcard $(CORE_REPO_DIR)/rtl/core/*.v)) $(sort $(wildcard $(CORE_REPO_DIR)/rtl/common/*.v))
+CORE_THREADS := 8
+CORE_CONFIG := $(CORE_FLOW_DIR)/neuron_core/config.mk
+CORE_SDC := $(CORE_REPO_DIR)/constraints/neuron_core_flow.sdc
+CORE_RESULTS := $(CORE_BUILD)/results/asap7/neuron_core/base
+CORE_REPORTS := $(CORE_BUILD)/reports/asap7/neuron_core/base
+CORE_STAMPS := $(CORE_BUILD)/stamps
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Synthesis settings
+# Scan flops and DFFHQx4 are barred in synthesis; the scan swap brings the scan flops in.
+CORE_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_128x64
+CORE_SYNTH_ENV := \
+    PLATFORM_DIR=$(ASAP7_DIR) \
+    DESIGN_NAME=neuron_core \
+    RTL_FILES="$(CORE_RTL)" \
+    SYNTH_SDC=$(CORE_SDC) \
+    SYNTH_VT="RVT LVT SLVT" \
+    SYNTH_MACROS="$(CORE_MACROS)" \
+    SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*" \
+    SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+    SYNTH_KEEP_MODULES="reset_sync sync_bit" \
+    SYNTH_EFFORT=medium \
+    SYNTH_THREADS=$(CORE_THREADS) \
+    SYNTH_REPORTS=$(CORE_REPORTS) \
+    SYNTH_NETLIST=$(CORE_RESULTS)/1_2_yosys.v
+
+# Layout flow
+# The platform's list bars every scan flop and clock gate; the layout gets them back and
+# bars DFFHQx4, which has no scan twin.
+CORE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE_BUILD) FLOW_VARIANT=base \
+    NUM_CORES=$(CORE_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*"
+
+# Stage inputs
+CORE_SYNTH_INPUTS := $(CORE_RTL) $(CORE_SDC) $(SYNTH_SCRIPT_FILE) $(TOOLS_DIR)/tools.mk
+CORE_FLOORPLAN_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,outline.tcl scan_common.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+CORE_PLACE_INPUTS := $(CORE_CONFIG) $(CORE_FLOW_DIR)/scripts/scan_stitch.tcl
+
+define content_stamp
+$(CORE_STAMPS)/$(1).sha: FORCE_CORE_STAMP
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call content_stamp,synth,$(CORE_SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(CORE_FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,$(CORE_PLACE_INPUTS)))
+
+.PHONY: FORCE_CORE_STAMP synth-core floorplan-core place-core check-core
+
+# Synthesis
+synth-core: $(CORE_RESULTS)/1_synth.odb
+
+$(CORE_RESULTS)/1_synth.odb: $(CORE_STAMPS)/synth.sha
+	mkdir -p $(CORE_RESULTS) $(CORE_REPORTS)
+	$(CORE_SYNTH_ENV) $(call synthesize,$(CORE_REPORTS))
+	cp $(CORE_SDC) $(CORE_RESULTS)/1_2_yosys.sdc
+	$(CORE_ORFS) do-1_synth
+
+# Floorplan: outline, scan swap, pins, macros, taps and grid
+floorplan-core: $(CORE_RESULTS)/2_floorplan.odb
+
+$(CORE_RESULTS)/2_floorplan.odb: $(CORE_RESULTS)/1_synth.odb $(CORE_STAMPS)/floorplan.sha
+	$(CORE_ORFS) do-floorplan
+
+# Placement: scan stitching, global and detailed placement, timing repair
+place-core: $(CORE_RESULTS)/3_placed.png
+
+$(CORE_RESULTS)/3_6_place_repair_timing.odb: $(CORE_RESULTS)/2_floorplan.odb $(CORE_STAMPS)/place.sha
+	$(CORE_ORFS) do-place do-3_6_place_repair_timing
+
+# The DEF and the flow's timing come first, then each mode's timing at the slow corner.
+$(CORE_RESULTS)/3_placed.def: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_FLOW_DIR)/scripts/placed_views.tcl
+	for mode in flow func shift; do \
+	    RESULTS_DIR=$(CORE_RESULTS) REPORTS_DIR=$(CORE_REPORTS) TIMING_MODE=$$mode \
+	    MODE_SDC=$(CORE_REPO_DIR)/constraints/neuron_core_$$mode.sdc \
+	    $(call pnr_script,$(CORE_FLOW_DIR)/scripts/placed_views.tcl) > $(CORE_REPORTS)/3_placed_views_$$mode.log 2>&1 || exit 1; \
+	done
+
+$(CORE_RESULTS)/3_placed.png: $(CORE_RESULTS)/3_placed.def $(CORE_FLOW_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+	    openroad -exit -no_splash $(CORE_FLOW_DIR)/scripts/picture.tcl > $(CORE_REPORTS)/3_picture.log 2>&1
+
+# Floorplan and scan targets on the placed design
+check-core: $(CORE_RESULTS)/3_placed.def
+	LAYOUT_DEF=$< NETLIST=$(CORE_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(CORE_CONFIG) \
+	    openroad -exit -no_splash $(CORE_FLOW_DIR)/check_layout.tcl

@@ -1,0 +1,108 @@
+# Layout flow of kasai_nc, included from the top Makefile
+#
+# As for the core, each stage is redone when the content of its inputs changes. The cores
+# come in as the placed partition's abstract and timing views.
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_REPO_DIR := $(abspath $(TOP_FLOW_DIR)/..)
+ifndef CORE_FLOW_DIR
+include $(TOP_FLOW_DIR)/flow.mk
+endif
+
+TOP_BUILD ?= $(TOP_REPO_DIR)/build/flow_top
+TOP_RTL ?= $(sort $(wildcard $(TOP_REPO_DIR)/rtl/top/*.v)) $(sort $(wildcard $(TOP_REPO_DIR)/rtl/common/*.v))
+TOP_THREADS := 4
+TOP_CONFIG := $(TOP_FLOW_DIR)/kasai_nc/config.mk
+TOP_SDC := $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/kasai_nc/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/kasai_nc/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_SYNTH_SCRIPT := $(TOOLS_DIR)/synth_kasai_nc.tcl
+
+# Views of the placed core
+# CORE_VIEWS may point elsewhere, for example at an abstract made before the core is placed.
+CORE_VIEWS ?= $(CORE_RESULTS)
+export TOP_CORE_LEF := $(CORE_VIEWS)/neuron_core.lef
+export TOP_CORE_LIB_SLOW := $(CORE_VIEWS)/neuron_core_SS.lib
+
+# Synthesis settings
+TOP_SYNTH_ENV := \
+    PLATFORM_DIR=$(ASAP7_DIR) \
+    DESIGN_NAME=kasai_nc \
+    RTL_FILES="$(TOP_RTL)" \
+    SYNTH_SDC=$(TOP_SDC) \
+    SYNTH_VT="RVT LVT SLVT" \
+    SYNTH_BLOCK_LIBS=$(TOP_CORE_LIB_SLOW) \
+    SYNTH_BLOCK_LEFS=$(TOP_CORE_LEF) \
+    SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*" \
+    SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+    SYNTH_KEEP_MODULES=reset_sync \
+    SYNTH_EFFORT=medium \
+    SYNTH_THREADS=$(TOP_THREADS) \
+    SYNTH_REPORTS=$(TOP_REPORTS) \
+    SYNTH_NETLIST=$(TOP_RESULTS)/1_2_yosys.v
+
+# Layout flow
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+    NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*"
+
+# Stage inputs
+TOP_SCRIPTS := $(TOP_FLOW_DIR)/scripts
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW)
+TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_SCRIPTS)/,top_geometry.tcl top_outline.tcl dont_use.tcl scan_common.tcl scan_swap.tcl \
+    top_pins.tcl top_macro_place.tcl tapcell.tcl top_pdn.tcl)
+TOP_PLACE_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl scan_common.tcl top_scan_stitch.tcl top_long_nets.tcl) \
+    $(TOOLS_DIR)/spine_layers.tcl
+
+define top_content_stamp
+$(TOP_STAMPS)/$(1).sha: FORCE_TOP_STAMP
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call top_content_stamp,synth,$(TOP_SYNTH_INPUTS)))
+$(eval $(call top_content_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call top_content_stamp,place,$(TOP_PLACE_INPUTS)))
+
+# The core's flow makes its views; synthesis of the top waits for them.
+$(TOP_STAMPS)/synth.sha: $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW)
+
+.PHONY: FORCE_TOP_STAMP synth-top floorplan-top place-top check-top
+
+# Synthesis
+# The top has a script of its own, which reads the cores' views as a library cell.
+synth-top: $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/1_synth.odb: SYNTH_SCRIPT_FILE := $(TOP_SYNTH_SCRIPT)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
+	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS)
+	$(TOP_SYNTH_ENV) $(call synthesize,$(TOP_REPORTS))
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+# Floorplan: outline from the core's abstract, scan swap, pins, cores and stations, taps and grid
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha
+	$(TOP_ORFS) do-floorplan
+
+# Placement: scan stitching, global and detailed placement, timing repair
+place-top: $(TOP_RESULTS)/3_placed.png
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+
+$(TOP_RESULTS)/3_placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SCRIPTS)/top_placed_views.tcl
+	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
+	    $(call pnr_script,$(TOP_SCRIPTS)/top_placed_views.tcl) > $(TOP_REPORTS)/3_placed_views.log 2>&1
+
+$(TOP_RESULTS)/3_placed.png: $(TOP_RESULTS)/3_placed.def $(TOP_SCRIPTS)/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+	    openroad -exit -no_splash $(TOP_SCRIPTS)/top_picture.tcl > $(TOP_REPORTS)/3_picture.log 2>&1
+
+# Floorplan and scan targets on the placed top
+check-top: $(TOP_RESULTS)/3_placed.def
+	LAYOUT_DEF=$< NETLIST=$(TOP_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(TOP_CONFIG) \
+	    openroad -exit -no_splash $(TOP_FLOW_DIR)/check_top_layout.tcl
