@@ -6,8 +6,9 @@ were given only the requirements and the plan. Each finding below was shown
 with a concrete failing case, and the plan was fixed before the RTL. Rows R1
 to R13 and the finding that was not accepted come from that review. Rows S1 to
 S3 come from a second reading of the fixed plan, which also worked cases by
-hand and ran nothing. Every fix is carried by *Kasai-NC specification* and
-*Kasai-NC interface*.
+hand and ran nothing. Rows M1 to M4 were found later by the protocol models,
+the benches and the first layout of the core. Every fix is carried by
+*Kasai-NC specification* and *Kasai-NC interface*.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,10 @@ hand and ran nothing. Every fix is carried by *Kasai-NC specification* and
        core. About 480 nets had to cross about 305 usable tracks beside it.
      - serious
      - Columns of two synapse macros (168 um), with the lookup macros on the
-       spine side.
+       spine side. Still open: the global route probe after the first
+       placement of the core had 15% of the die over capacity at best, up to
+       211% in places, mostly horizontal wiring over the macros, where M1 to
+       M4 are blocked and M5 runs vertically.
      - the core's global route without overflow, and its congestion map
    * - R8
      - The target recurrence with its nine-operand sum came to about 857 ps at
@@ -155,3 +159,43 @@ hand and ran nothing. Every fix is carried by *Kasai-NC specification* and
      - The contract asks for 4,104 flits of buffering for each outstanding
        end of timestep, or a separate traffic class for egress.
      - the R4 bench case, and the contract text
+   * - M1
+     - The drain rule read literally, with the sweep also waiting for the
+       input register to empty. An end flit and a spike of the next timestep
+       filled a FIFO of two, a second spike waited in the input register for
+       room, and the sweep never started.
+     - serious
+     - The drain waits only for the stages that hold earlier spikes, from the
+       row lookup to the bank writes, and ignores the input register and the
+       FIFO entries behind the end flit.
+     - the scatter-add model, whose variant with that rule must deadlock
+   * - M2
+     - Forwarding from BK3 and from the write at the last edge only. An update
+       read its word at the edge at which an earlier update of the same
+       neuron was written, got the old word, and that update was lost.
+     - serious
+     - Forwarding has a third source, the write at the edge of the read,
+       matched on word and half, newest first.
+     - the scatter-add model, whose variant with two sources must lose an
+       update, and the scatter-add unit bench
+   * - M3
+     - A core reset during a ring access. The status could come back with no
+       bit set, or with done and reset together, and the core bench's
+       core_reset run ended with 125 misses.
+     - serious
+     - The ring node drops its request as soon as it sees the core's answer,
+       and the core holds its result and read data through a reset until its
+       next request. An answered access returns done, and an unanswered one
+       returns reset alone.
+     - the core bench's core_reset run
+   * - M4
+     - At 60% utilization the first synthesis of the core (32,840 cells,
+       6,047 um2 of cells with flops at their scan size, and 9,256 um2 of
+       macros) needs 25,506 um2, which is 100 x 263 um and not the planned
+       100 x 230 um. The strip grows from 970 um to about 1,100 um.
+     - serious
+     - The outline is 100 x 262.98 um, derived from the first synthesis. The
+       top flow, run so far on a stand-in core of 100 x 236.25 um, is redone
+       on the real core views.
+     - the utilization script at the floorplan (0.600 on the first placement
+       of the core), and the top flow on the real core views

@@ -1,13 +1,23 @@
 Kasai-NC integration notes
 ==========================
 
-Kasai-NC is delivered as one hardened block, ``kasai_nc``, about 230 um wide
-and 970 um tall, which contains eight placed copies of ``neuron_core``. It
+Kasai-NC is delivered as one hardened block, ``kasai_nc``, 230 um wide and
+about 1,100 um tall, which contains eight placed copies of ``neuron_core``. It
 stands between the neighboring clusters on the east and west, and every port is
 on the south edge, next to the NoC router. Signals use M1 to M7, and M8 and M9
-carry only power. The ports, flit formats, function and reset rules are given
-in *Kasai-NC interface*, and the design and its budgets in *Kasai-NC
+carry only power. The ports, flit formats, function and reset rules are
+given in *Kasai-NC interface*, and the design and its budgets in *Kasai-NC
 specification*.
+
+The height follows from the core's outline of 100 x 263 um. The top's layout
+has so far run only on a stand-in core view, which gave a die of
+230.904 x 997.110 um, so the final outline will be set by the top's run on the
+real core views.
+
+The 192 pins are on M5 along the south edge, in this order from west to east:
+ring and scan inputs, ingress, clocks, resets and test, egress, and scan
+outputs. The supply pins are the M9 straps, 1.6 um wide at a pitch of 12.5 um,
+and the chip's bumps feed them from above.
 
 Integration contract
 --------------------
@@ -32,10 +42,15 @@ so the chip needs no synchronizer of its own. Registers reset on clock edges,
 so both clocks must run while a reset is low. The minimum lengths, and what
 the ports do during and after each reset, are in *Kasai-NC interface*,
 section Resets. ``test_mode`` passes both resets through the synchronizers
-untouched, so the tester controls them directly.
+untouched, so the tester controls them directly, except at three stations of
+the spine (see Scan chains).
 
 The port budgets are derived in *Kasai-NC specification*, section Port
 budgets, and the SDC view carries them by mode.
+
+The register ring works wherever ``ring_clk`` is at least three times slower
+than ``clk``. At a faster ring clock a ring access can miss its deadline and
+return busy, and a write may still take effect.
 
 Scan chains
 -----------
@@ -51,10 +66,29 @@ Port           Dir    Width  Use
 
 Each chain holds the registers of one clock domain and shifts on that clock.
 Which chain belongs to which core and domain is given in *Kasai-NC
-interface*, section Top-level ports.
+interface*, section Top-level ports. The chains are stitched in the layout of
+each level. The lengths below come from the first placement of the core and
+from the top's stand-in run, and the top's chains will be confirmed on the
+real core views.
 
-The chains are stitched in the layout of each level, and their lengths will be
-entered here from the stitched layout of the routed database.
+=============  ================================  =======  ======================================
+Chains         Registers                         Flops    Run
+=============  ================================  =======  ======================================
+2k             core clock of ``u_core``\ k       9,034    first placement of the core
+2k + 1         ring clock of ``u_core``\ k       205      first placement of the core
+16             core clock of the top             1,660    top's stand-in run, to be confirmed
+17             ring clock of the top             18       top's stand-in run, to be confirmed
+=============  ================================  =======  ======================================
+
+Here k runs from 0 to 7. The longest chain sets the shift time, 9,034 cycles or
+about 90 us at 100 MHz. The synchronizers are on no chain, 14 flops in each
+core and 8 at the top.
+
+The registers that carry the core-clock reset up the spine, one at each of
+``u_station1`` to ``u_station3``, are ordinary flops on chain 16, and
+``test_mode`` does not bypass them. With ``test_mode`` high, the reset of
+those three stations therefore comes from the values shifted into these flops,
+and not from ``rst_n`` directly as it does everywhere else.
 
 Hand-off views
 --------------
@@ -83,7 +117,9 @@ Bus plan
 --------
 
 The bus plan below is the planned one. It will follow the routed database,
-which adds each bus's measured route and its flat slack on every segment.
+which adds each bus's measured route and its flat slack on every segment. On
+the top's stand-in run the station hops were placed at 344, 254 and 235 um,
+and nets longer than 50 um after global placement were assigned to M6 and M7.
 
 =====================  ===========================  ===============  ========  ======================================
 Bus                    Width                        Stations         Layer     Route

@@ -122,7 +122,9 @@ Bits 62:54 are reserved because two slots and the kind take only 55 of the
 An end-of-timestep flit uses slot 0 alone: its valid bit is set and its mask
 names the cores that end their timestep. Its axon and delta are ignored, and
 the spine clears slot 1 of such a flit, whatever it holds. An end-of-timestep
-flit whose slot 0 is invalid or has an empty mask is taken and dropped.
+flit whose slot 0 is invalid or has an empty mask is taken and dropped at the
+ingress port. A core takes every flit of kind 1 as an end of timestep,
+whatever its slots hold.
 
 Delivery rules of the spine:
 
@@ -317,8 +319,24 @@ A read replaces the data bytes with the value read, bytes beyond the width
 with 0. A write takes the data bytes as they pass the addressed core, and
 passes them on unchanged. Clear ignores the address and the data, and sets
 every pre-activation and every last-sent value of the core to 0, taking about
-140 core-clock cycles; the lookup and synapse memories and the registers keep
+130 core-clock cycles; the lookup and synapse memories and the registers keep
 their contents.
+
+A ring access is taken as done once the ring node has seen the core's answer.
+A core reset after that leaves the status at done, and a read still returns
+the value it read. A reset before that returns bit 2 alone, and a write handed
+to the core before the reset may or may not have taken effect. A packet
+addressed to a core returns exactly one of bits 0 to 3 from that core. A clear
+is answered done when it starts, and the core returns busy to accesses until
+it ends. Reads of THRESHOLD, SHIFT and STATUS are served while the datapath is
+busy; every other access then returns busy. An error (bit 3) is reported
+whether or not the core is in reset.
+
+Each access fits in the gaps of its packet when the ``ring_clk`` period is at
+least three times the ``clk`` period, as it is in ``func``. At a smaller ratio
+an access can miss its packet: the status then says busy, a write may still
+take effect, and the core finishes the access before it takes the next one.
+The ring is not used in ``shift`` mode.
 
 Status byte, each bit ORed in by every core that acts on the packet:
 
@@ -353,7 +371,7 @@ Both slots of one flit for one core                 Slot 0 is applied, then slot
 End of timestep behind spikes in flight             The end flit waits at the head of the
                                                     core's event FIFO until every earlier
                                                     spike is written: nothing in row
-                                                    lookup, a looked-up row not
+                                                    lookup (LK0 to LK2), a looked-up row not
                                                     yet fetched, synapse fetch, target sums,
                                                     multiply, the lane queues with their spare
                                                     entry, the crossbar or the bank pipeline.
@@ -401,6 +419,12 @@ the ring domain is in reset. The core clock domain keeps running, and an
 access already handed to it completes there with its result dropped. A packet
 that reaches the core while that earlier access is still open (a clear takes
 longer than the minimum ring reset) returns busy and does nothing.
+
+In the top, ``u_station1`` to ``u_station3`` take the core-clock reset
+through one more register per station, so station k enters and leaves reset
+k cycles after ``u_station0``, whose registers drive the ports. These stages
+keep the reset path to each station within one clock period; ``test_mode``
+does not bypass them.
 
 Minimum lengths, low time at the port:
 

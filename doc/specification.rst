@@ -14,12 +14,13 @@ spine, are merged at each station and leave on the south edge. A byte-wide
 register ring at 100 MHz, daisy-chained through the eight cores, loads the
 memories and thresholds.
 
-The kit is ASAP7 and the core clock is 680 ps at SS, 0.63 V and 100 C. As
-planned, the cluster has about 300,000 cells and 120 SRAM macros. What is seen
-at the ports and registers (flit formats, the function of a core, memory
-layouts, ring packets, registers, resets and the integration contract) is
-given in *Kasai-NC interface*. This document explains how the design does it
-and derives its main sizes and margins.
+The kit is ASAP7 and the core clock is 680 ps at SS, 0.63 V and 100 C. At the
+first synthesis of each level the cluster has about 269,000 cells (eight cores
+of 32,840 and a top of 6,613) and 120 SRAM macros. What is seen at the ports
+and registers (flit formats, the function of a core, memory layouts, ring
+packets, registers, resets and the integration contract) is given in
+*Kasai-NC interface*. This document explains how the design does it and
+derives its main sizes and margins.
 
 Neuron core
 -----------
@@ -33,36 +34,82 @@ and for each neuron whose requantized activation differs from the last value
 it sent by more than THRESHOLD it sends the difference and remembers the new
 value, which is the delta part.
 
-The pipeline below is built for ``LANES = 8``. Each stage takes one cycle.
+The pipeline below is built for ``LANES = 8``. Each named stage takes one
+cycle, and the synapse macro's read takes one more between FA and FD.
 
-==============  ===============  ==================================================
-Stage           Unit             Work
-==============  ===============  ==================================================
-IN              event input      input register at the pins, then an event FIFO
-                                 of eight spikes
-LK0, LK1        row lookup       read the axon's 32-bit entry, register it
-FA, FD          synapse fetch    issue one synapse-word read a cycle, register
-                                 the 128-bit word
-TS              target sums      the eight prefix sums of the word's target
-                                 deltas, and their total
-TG              target decode    add the running base to the prefix sums, and
-                                 the total to the base
-MU0             multiply lanes   eight 8x8 signed products of delta and weight,
-                                 left in carry-save form
-MU1             multiply lanes   final add, sign extension and shift by the
-                                 exponent to 32 bits
-LQ              lane queues      a queue of four entries for each lane, plus one
-                                 spare entry
-XB              crossbar         each bank grants one request a cycle,
-                                 round-robin, from the two oldest entries of
-                                 every lane
-BK0 to BK3      scatter-add      read the bank, register the word, add with
-                                 forwarding, write the half word back
-SW0 to SW3      sweep            read eight neurons and their last-sent word,
-                                 ReLU, requantize, compare, write back, emit
-OUT             event output     output FIFO, then the output register at the
-                                 pins
-==============  ===============  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Stage
+     - Unit
+     - Work
+   * - IN
+     - event input
+     - input register at the pins, then an event FIFO of eight entries, one
+       for each spike slot or end flit
+   * - LK0, LK1, LK2
+     - row lookup
+     - read the lookup macro, register its output, select the axon's entry
+       and register it
+   * - row queue
+     - row lookup
+     - decode the entry into a row of words and write it into a queue of six
+       rows
+   * - FA, FD, word
+     - synapse fetch
+     - issue one synapse-word read a cycle, take the registered output of the
+       macros (with a skid entry), register the 128-bit word of the selected
+       macro
+   * - TS
+     - target sums
+     - the eight prefix sums of the word's target deltas, each as a
+       carry-save sum, their total, and radix-4 Booth digits of the delta
+   * - TG
+     - target decode
+     - add the running base to the prefix sums, and form the eight products
+       of weight and delta in carry-save form
+   * - MU0
+     - multiply lanes
+     - final add of each product to 16 bits
+   * - MU1
+     - multiply lanes
+     - sign extension to 32 bits and shift by the row's exponent, then the
+       word is offered to the scatter-add
+   * - LQ
+     - lane queues
+     - a queue of four entries for each lane, plus one spare entry
+   * - XB
+     - crossbar
+     - each bank grants one request a cycle, round-robin over the lanes,
+       straight into its BK0 register
+   * - BK0 to BK3
+     - scatter-add
+     - read the bank, register the word, add with forwarding, write the half
+       word back
+   * - sweep
+     - sweep
+     - issue a group of eight neurons, read them and their last-sent word,
+       ReLU and requantize, compare and write back, emit
+   * - OUT
+     - event output
+     - output FIFO of 16 flits, then the output register at the pins
+
+Event input
+~~~~~~~~~~~
+
+The flit at the pins is captured in the input register and written into the
+event FIFO in the next cycle, one entry for each valid spike slot (slot 0
+first) and one entry for an end flit. A flit whose kind is 1 is taken as an
+end flit whatever the valid bit of its slot 0 says, because the spine never
+delivers an end flit with slot 0 invalid.
+
+``event_in_ready`` comes from a register, so it must allow for a two-spike
+flit taken in this cycle and another in the next. It is set when the FIFO
+count after this edge, plus 2 if ready is already high, is at most 6. No pin
+signal feeds it. The register resets high, and the output is ANDed with the
+synchronized reset, so ready rises on the fourth edge after the reset is
+released.
 
 Row lookup and targets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -74,29 +121,70 @@ target delta. The first target of a row is eight times the base plus the first
 delta, and each later target adds its delta to the one before, modulo 1,024.
 The base of the next word is the last target of this one.
 
-The lookup of the next spike overlaps the fetch of the current row. Its entry
-is held until the fetch has issued the last word of the current row, so rows
-follow each other without a bubble.
+LK0 drives the lookup macro, LK1 registers its output and LK2 selects the
+axon's entry and registers it. The select and the decode with the queue write
+behind it do not fit in one cycle, which is why the entry has a register of
+its own. In the next cycle the entry is decoded into a row of words and
+written into a row queue of six rows, and a row of length 0 is dropped there.
+A credit counter with six credits covers the lookup stages and the queue, so a
+spike leaves the event FIFO only when its row is sure to find room. A credit
+freed by the fetch is used only in the next cycle, to keep the stall off the
+pop path.
+
+The fetch walks the current row one synapse word a cycle. FA holds the macro
+inputs, and word address bits 9:8 select one of the four macros. The macro's
+output is registered at the end of its read cycle, FD holds it with a one-hot
+register of the macro that read, and a word register hands the selected word
+to TS. The fetch loads the next row from the queue in the cycle that issues
+the last word of the current one, so rows follow each other without a
+bubble. The front-end unit bench took 1,000 one-word rows in 1,000
+cycles.
 
 Forming eight targets in one stage would put a nine-operand sum inside the
 recurrence of the base. TS therefore forms the prefix sums of the deltas and
 their total one stage ahead, and TG only adds the base to each prefix sum and
-the registered total to the base. The only loop is that 10-bit add.
+the registered total to the base. The only loop is that 10-bit add of
+registered values.
 
 Multiply lanes
 ~~~~~~~~~~~~~~
 
-Each lane multiplies the spike's delta by one weight. MU0 leaves the product in
-carry-save form, and MU1 does the final add, sign-extends the 16-bit product to
-32 bits and shifts it left by the row's exponent. An 8x8 multiply with its final
-add does not fit one cycle at SS without more SLVT cells than the limit
-allows, which is why the add is in a stage of its own.
+Each lane multiplies the spike's delta by one weight. TS recodes the delta into
+radix-4 Booth digits, TG forms the partial products and leaves each product in
+carry-save form, MU0 adds the two halves into the 16-bit signed product, and
+MU1 sign-extends it to 32 bits and shifts it left by the row's exponent. An
+8x8 multiply with its final add does not fit one cycle at SS without more SLVT
+cells than the limit allows, which is why it is spread over three stages.
 
-The stages from FA to MU1 stall in place from a registered almost-full of the
-lane queues. Because the stall reaches the pipeline one cycle late, one more
-word can leave MU1 after a queue has filled, and the spare entry of each queue
-takes it. A credit scheme across the five stages from FA to the queues would
-have avoided the spare entry but cost throughput, so we do not use one.
+The stages from FA to MU1 stall in place on ``lq_stall_q``, a register set from
+the lane queues. The macro still reads in a stalled cycle, and FD keeps the
+word that its register had to give up in a second entry. The MU1 registers
+hold the word offered to the scatter-add while the stall is high.
+
+Lane queues and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane queue has four entries and a spare. Entries stay in fixed slots from
+push to pop, and a list of five 3-bit slot numbers keeps their order, so only
+the list, the valid bits and the banks of the two oldest entries depend on the
+grants. The wide data stay out of the grant-and-pop loop.
+
+The stall is registered from each lane's occupancy after this cycle's push,
+ignoring this cycle's pops. It is raised when any lane holds 5 entries, or
+holds 4 and takes a push in this cycle. Because the stall reaches MU1 one cycle
+late, one more word can arrive after a lane has reached four entries, and the
+spare entry takes it, so a lane never holds more than five. A credit scheme
+across the stages from FA to the queues would have avoided the spare entry but
+cost throughput, so we do not use one.
+
+The crossbar follows one rule. A lane offers its oldest entry to that entry's
+bank, and its second entry only to a different bank, so a bank sees at most one
+request from each lane and a lane can send two entries in one cycle, to two
+banks. Each bank grants one request a cycle, round-robin over the lanes, with
+its pointer moved past the lane granted. The granted entry goes straight into
+the bank's BK0 register, so the crossbar has no register of its own. Looking
+at two entries lets a lane whose oldest entry waits for a busy bank still feed
+another bank.
 
 Scatter-add
 ~~~~~~~~~~~
@@ -105,11 +193,6 @@ The pre-activations live in eight banks. Neuron ``n`` is in bank ``n[2:0]``,
 word ``n[9:4]``, half ``n[3]``. A row whose consecutive targets step by one
 therefore spreads each synapse word over all eight banks and is conflict-free.
 
-Each lane queue offers its two oldest entries to the crossbar. Each bank grants
-one of the requests aimed at it each cycle, round-robin over the lanes, and the
-granted entry leaves its queue. Looking at two entries lets a lane whose oldest
-entry waits for a busy bank still feed another bank.
-
 Accumulation is 32-bit two's complement with wrap-around, so the order in which
 the updates to one neuron are applied never changes the result, and the
 crossbar may reorder freely. Each update must still be applied once and only
@@ -117,59 +200,117 @@ once. The bank pipeline works as follows:
 
 * BK0 holds the granted update, whose registered address drives the bank's read
   port.
-* BK1 receives the word from the macro.
-* BK2 holds the registered word and adds the update to the neuron's half.
+* BK1 registers the word read from the macro.
+* BK2 adds the update to the neuron's half.
 * BK3 writes that half back with the half mask.
 
-A read returns the old word when a write lands on the same edge. By the time an
-update adds in BK2, up to three earlier updates of the same neuron can be
-missing from the word that it read: the one in BK3, the one written at the last
-edge and the one written at the edge of its read. The add takes its operand from
-the newest of these that holds the same neuron, and from the word read
-otherwise. The add with this forwarding mux is the one-cycle loop of the
-scatter-add. The crossbar sits ahead of the bank reads, not between the reads
-and the adders.
+A read and a write of one word at the same edge return the old word. By the
+time an update adds in BK2, three earlier updates can therefore be missing
+from the word that it read: the one in BK3, the one written at the last edge
+and the one written at the edge of its own read. Forwarding covers these three,
+newest first, matched on word and half, and the word read is used only when
+none of them holds the same neuron. With only the first two sources, the
+scatter-add model lost the update written at the edge of the read, which is
+why there are three.
 
-End of timestep and sweep
-~~~~~~~~~~~~~~~~~~~~~~~~~
+BK2 has two adders. The sum in BK3 plus the update is the one-cycle loop of the
+scatter-add, and it has an adder of its own followed by a 2:1 mux. The other
+sources share the second adder, with the older sums copied a cycle early into
+a forward register from BK3 or from a write-behind register. The selects are
+worked out a cycle early as well, so no compare lies in the loop. Ring writes
+and the clear enter at BK2 as an add to a forwarded zero.
 
-An end-of-timestep flit is held at the head of the core's event FIFO until
-every earlier spike has been written. The sweep starts only when all of the
-following are empty:
+An update is written into its bank at the earliest five edges after it enters
+its lane queue.
 
-* LK0 and LK1, and any looked-up row that the fetch has not started,
-* FA and FD,
+End of timestep
+~~~~~~~~~~~~~~~
+
+An end flit at the head of the event FIFO starts the sweep once every earlier
+spike has been written. The core checks that all of the following are empty:
+
+* the row lookup, through its credit counter, which covers LK0 to LK2, the
+  decode and every looked-up row that the fetch has not started,
+* FA, FD with its skid entry, and the word register,
 * TS, TG, MU0 and MU1,
-* the lane queues with their spare entries,
-* the crossbar and BK0 to BK3.
+* the lane queues with their spare entries, and BK0 to BK3.
 
-No ring access or clear may be running either. The end flit then stays at the
-head until the sweep has put the core's own end flit into the output FIFO, so
-spikes of the next timestep wait behind it.
+No ring access or clear may be running either. The lane and bank part of this
+check comes from the scatter-add as one signal, formed without a register from
+the valid bits of the lanes and of BK0 to BK3. It arrives at about 470 to
+520 ps, so the logic after it must stay short. The end flit then stays at the
+head until the sweep has written the core's own end flit into the output FIFO,
+so spikes of the next timestep wait behind it.
 
-Spikes that arrived after the end flit (behind it in the FIFO or in the input
-register) must not hold the sweep, because they belong to the next timestep.
-Waiting for them would deadlock as soon as the FIFO fills behind the end flit.
+The input register and the FIFO entries behind the end flit are not part of
+the check, because they hold spikes of the next timestep. A rule that also
+waited for the input register deadlocked in the scatter-add model as soon as
+the FIFO filled behind the end flit (the end flit and one spike in a FIFO of
+two, and a second spike waiting in the input register).
 
-The sweep reads half a word from each of the eight banks, which gives eight
-consecutive neurons, and the last-sent word that holds their eight values. It
-applies ReLU, requantizes to INT8, compares each value with the last one sent,
-writes the last-sent word back and emits the changes over THRESHOLD in
-increasing neuron order, at most two to a flit. The last-sent macro has a
-single port, so each of its 128 words takes a read cycle and a write cycle,
-and a sweep takes about 256 cycles plus the drain and any egress back-pressure.
-When every neuron changes, a core emits 512 event flits and is paced by the
-egress at one flit a cycle.
+Sweep and output
+~~~~~~~~~~~~~~~~
+
+The sweep takes eight neurons a group, which is one half word from each of the
+eight banks and one last-sent word. The stages are issue, the bank read, the
+bank output register, requantize and compare, followed by an emit stage and the
+push registers into the output FIFO. ReLU and requantization to INT8 take one
+stage, and the compare, which takes the next, uses bounds of the last value
+sent plus and minus THRESHOLD formed beside the difference. THRESHOLD, SHIFT
+and a mask of the bits that saturate the requantized value are copied at the
+start of the sweep.
+
+The last-sent macro has a single port, and each group reads it and writes it
+back three cycles later, so a group is issued at most every second cycle. A
+group is issued only when the output FIFO has room for four flits for it and
+for every group in flight behind the issue, including what the emit stage and
+the push registers still have to write. No stage after the issue ever stalls.
+Each group leaves as at most four flits, the lower four neurons and then the
+upper four, packed two events a flit within each half, so a sweep sends at
+most 512 event flits.
+
+A sweep ends with a done pulse in the cycle after its end flit is written
+into the output FIFO. On the RTL it takes 265 cycles from its start to that
+pulse with no events, and about 516 cycles with 1,024 events, when the egress
+paces it at one flit a cycle.
+
+The output FIFO holds 16 flits and takes two writes a cycle. The output
+register takes one flit a cycle from it whenever it is empty or the station
+takes its flit. ``event_out_valid`` is the output register's valid ANDed with
+the synchronized reset.
 
 Throughput
 ~~~~~~~~~~
 
 A core applies eight updates a cycle on conflict-free rows, with no bubble
-between rows. On random targets the banks conflict, and a cycle-level model of
-the queues and the crossbar gave 5.6 updates a cycle with queues of four and a
-look-ahead of two entries. A look-ahead of one entry gave 4.5, below the
-target of 5, so the look-ahead of two is part of the design. The core bench
-measures both figures on the RTL.
+between rows. On random targets the banks conflict, and the look-ahead of two
+entries is what keeps the rate above the target of 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Workload
+     - Updates a cycle
+     - Run
+   * - conflict-free rows
+     - 8.000
+     - scatter-add unit bench
+   * - random targets, look-ahead of two
+     - 5.48 to 5.60
+     - scatter-add unit bench, eight seeds
+   * - random targets, look-ahead of one
+     - 4.55
+     - scatter-add unit bench
+   * - conflict-free rows, 4,096 updates
+     - 8.00
+     - core bench, workload run (512 cycles)
+   * - random targets, 4,096 updates
+     - 6.00
+     - core bench, workload run (683 cycles)
+
+The core bench measures its window from the ports (see Verification), so its
+random figure comes from its own workload and is not an average over seeds.
 
 Memories
 --------
@@ -221,19 +362,27 @@ holds a valid bit, the source core, a neuron and a delta. The core leaves the
 source field at 0 and its station fills it in.
 
 Each hop is registered in both directions through a two-entry skid buffer
-with a registered ready, so no ready signal crosses more than one hop.
+with a registered ready, so no ready signal crosses more than one hop. The
+skid buffers' data registers sit behind clock gates and are written on every
+handover. Unlike other wide data registers, they reset to 0.
 
 Ingress fork
 ~~~~~~~~~~~~
 
+``u_station0`` takes and drops a spike flit whose valid slots name no core,
+and an end flit whose slot 0 is invalid or has an empty mask. It clears all
+27 bits of slot 1 of an end flit.
+
 Each station delivers a flit to each of its two cores whose mask bit is set in
-a valid slot, and forwards it upward while any higher mask bit is set. Each
-copy keeps a slot valid only if the slot is meant for its destination, and a
-copy with no valid slot is not sent. A core thus sees only its own spikes and
-ignores the mask field. The station keeps a delivered bit
-for each destination, so each copy leaves as soon as its receiver is ready,
-and the flit is released when the last copy has gone. A slow core delays only
-the flits held at its own station.
+a valid slot, and forwards it upward while any higher mask bit is set. A copy
+differs from the flit only in its slot valid bits, and masks and reserved bits
+pass unchanged. A core's copy keeps a slot valid only if the slot is meant for
+that core, and the upward copy keeps a slot only if a higher mask bit is set in
+it. A copy with no valid slot is not sent, so a core sees only its own spikes
+and ignores the mask field. The station keeps a delivered bit for each
+destination, so each copy leaves as soon as its receiver is ready, and the flit
+is released when the last copy has gone. A slow core delays only the flits
+held at its own station.
 
 For example, a flit with slot 0 for ``u_core2`` and slot 1 for ``u_core7``
 reaches ``u_station1``, which sends ``u_core2`` a copy with only slot 0 valid
@@ -246,54 +395,117 @@ spikes before it.
 Egress merge
 ~~~~~~~~~~~~
 
-Each station merges its west core, its east core and the station above
-round-robin into its output register. The station above keeps its turn for as
-many grants in a row as there are cores above with flits waiting. Each station
-registers the number of cores at its pair and above that have flits waiting,
-and passes it down beside the bus. The rule that verification checks is that, without
+Each station writes the source core into bits 20:18 when slot 0 is valid or
+the flit is an end flit, and into bits 42:40 when slot 1 is valid. It then
+arbitrates round-robin over its west core, its east core and the station above
+into its output register.
+
+The merge is weighted by a count that each station registers and sends down
+beside the bus. The count is the number of the station's own two cores that
+have a flit waiting (output valid high or a full skid entry) plus the count
+received from above. When the station above wins, it keeps the turn for as many
+grants in a row as the count it received, and at least one. Without
 back-pressure from the port, each of the n cores that have flits waiting gets
-one n-th of the egress. If only ``u_core0`` and ``u_core7`` sweep, for example,
-``u_station0`` sees one core waiting above and alternates between the two.
+one n-th of the egress, and this is the rule that verification checks. Two
+cores alternate 1:1 wherever they sit. If only ``u_core0`` and ``u_core7``
+sweep, for example, ``u_station0`` receives a count of one and alternates
+between them. The count lags by one cycle for each station, so the shares
+hold once the traffic has settled.
 
 Register ring
 ~~~~~~~~~~~~~
 
 The ring enters at ``ring_in_data``, passes the ring head and then ``u_core0``
-to ``u_core7`` in order, and returns through the ring head. Each core has a
-register at its ring input pins and one at its output pins. The ring crosses
-the spine inside each pair and climbs one pair between ``u_core(2k+1)`` and
-``u_core(2k+2)``. The packet format and the timing seen at the ports are in
-*Kasai-NC interface*, section Register ring.
+to ``u_core7`` in order, and returns through the ring head. Each core's ring
+node has a register at its ring input pins and one at its output pins, so a
+byte passes a core in 2 ring cycles, and with one cycle in the ring head each
+way the ring takes 18 ring cycles in all. The ring crosses the spine inside each
+pair and climbs one pair between ``u_core(2k+1)`` and ``u_core(2k+2)``. The
+packet format is given in *Kasai-NC interface*, section Register ring.
+
+A packet that addresses a core hands its access to the core clock domain as a
+request held high with its fields held stable, and the core answers with an
+acknowledge held until the request falls. Reads and clears are requested as
+soon as the low address byte is in, and writes once data byte 15 is in. The
+answer must be back before the first data byte or the status byte leaves the
+node. The core answers in the following number of core cycles, counted from
+the first edge that sees the synchronized request:
+
+==========================================  ======
+Access                                      Cycles
+==========================================  ======
+register access, busy answer, clear start   0
+lookup or synapse memory                    4
+pre-activation or last-sent memory          7
+==========================================  ======
+
+Inside the core, the sweep unit serves a pre-activation read in 6 cycles and a
+write in 5, a last-sent read in 5 and a write in 3, and a clear in 130. The
+clear writes one last-sent word a step, and one word of every bank in each of
+its first 64 steps. It is answered done when it starts, spikes and the sweep
+start are held until it ends, and accesses in between return busy. Reads of
+THRESHOLD, SHIFT and STATUS are served while the datapath is busy, and register
+writes then return busy.
+
+The ring node works wherever ``ring_clk`` is at least three times slower than
+``clk``. The ring node's unit bench ran it with ``ring_clk`` at 10 ns against
+``clk`` at 0.68 ns, and at ratios of 3.0 and 3.1. If the answer misses its
+deadline (a clock ratio outside that range, or a handshake still open from
+before a ring reset), the node returns busy, the handshake finishes in the
+background and a write may still take effect. A packet error is answered with
+bit 3 even if the core is in reset.
+
+The node drops the request as soon as it sees the answer, and the core holds
+its result and read data, through a core reset as well, until its next
+request. An access is therefore done once the node has seen the answer, a
+later core reset leaves the status at done and a read still returns the value
+read. A reset before the answer returns bit 2 alone, and a write handed over
+before the reset may or may not have taken effect. The core's reset is
+synchronized into the ring domain so that a core in reset is answered at once.
 
 Latency
 -------
 
-====================================================  ===================================  =======
-Path, without contention                              Registers passed                     Cycles
-====================================================  ===================================  =======
-ingress port to the input register of ``u_core6``     ``u_station0`` to ``u_station3``,    5
-and ``u_core7``                                       core input register
-output register of ``u_core6`` and ``u_core7`` to     ``u_station3`` to ``u_station0``     4
-the egress port
-====================================================  ===================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Path, without contention
+     - Registers passed
+     - Cycles
+   * - ingress port to the input register of ``u_core6`` and ``u_core7``
+     - ``u_station0`` to ``u_station3``, core input register
+     - 5
+   * - output register of ``u_core(k)`` to the egress port
+     - ``u_station(k/2)`` down to ``u_station0``
+     - k/2 + 1 (4 for ``u_core6`` and ``u_core7``)
+   * - ``ring_in_data`` to ``ring_out_data``
+     - ring head, two in each core, ring head
+     - 18 ring cycles
+   * - a flit taken by a core to its first update offered to the lane queues
+     - IN to MU1
+     - about 17, by stage count
+   * - an update entering its lane queue to its bank write
+     - BK0 to BK3
+     - 5 at the earliest
 
 A flit that is valid at ``ingress_data`` in cycle 0 is in ``u_station0`` at
 edge 1, in ``u_station1`` to ``u_station3`` at edges 2 to 4 and in the input
 register of ``u_core6`` or ``u_core7`` at edge 5. On the way out, a flit in the
 output register of ``u_core7`` at edge 0 is in ``u_station3`` at edge 1 and in
-``u_station0`` at edge 4, whose register drives ``egress_data``. The
-specification's bound is 6 cycles each way, which leaves one spare cycle on
-ingress and two on egress.
+``u_station0`` at edge 4, whose register drives ``egress_data``. The top bench
+measured 5 cycles on ingress, k/2 + 1 cycles on egress from ``u_core(k)`` and
+18 ring cycles on the ring. The specification's bound is 6 cycles each way,
+which leaves one spare cycle on ingress and two on egress.
 
 Apart from the cores' input and output registers, the station registers are
 the only registers on these paths, and those of ``u_station0`` are the port
-registers themselves. A hop that does
-not close timing is fixed with repeaters or by moving it to a faster layer,
-never with another register. A register on a valid and ready hop is a full
-skid stage of two 64-bit entries on the most crowded part of the strip, and on
-ingress it takes the only spare cycle. Repeaters and layers also leave the
-cycle counts unchanged, so the counts that the bench measures on the RTL hold
-for the routed netlist.
+registers themselves. A hop that does not close timing is fixed with
+repeaters or by moving it to a faster layer, never with another register. A
+register on a valid and ready hop is a full skid stage of two 64-bit entries
+on the most crowded part of the strip, and on ingress it takes the only spare
+cycle. Repeaters and layers also leave the cycle counts unchanged, so the
+counts that the bench measures on the RTL hold for the routed netlist.
 
 Clocks, resets and test
 -----------------------
@@ -317,13 +529,15 @@ Wide register groups whose load follows a stage valid sit behind clock gates
 (``ICGx1_ASAP7_75t_R``, behind a wrapper). The gate takes ``scan_en`` on its
 test enable, and the wrapper ORs the synchronized reset into the enable so that
 registers behind a gate see the reset edges even when their enable is low or
-unknown.
+unknown. The first placement of the core has 50 clock gates, and the top's
+stand-in run has 24.
 
-Inside each core the ring domain hands an access to the core domain by a
+Inside each core the ring domain hands an access to the core domain by the
 request and acknowledge handshake with held data, through two-stage
-synchronizers. The core's reset state is synchronized into the ring domain, so
-the ring node answers an access to a core in reset at once instead of waiting
-for it. Apart from the reset synchronizers, these are the only crossings.
+synchronizers. Each crossing path is bounded to one core period (680 ps) in
+both directions, and hold is not checked on it. The core's reset state is
+synchronized into the ring domain. Apart from the reset synchronizers, these
+are the only crossings.
 
 Resets
 ~~~~~~
@@ -338,9 +552,21 @@ holds the ready signals low, so no asynchronous edge reaches a data pin, a
 clock-gate enable, a memory control or a ready output. ``test_mode`` passes the
 raw reset through the synchronizer so that the tester controls it.
 
+At the top, the core-clock reset climbs the spine one station a cycle.
+``u_station0`` takes the synchronizer's output, and each station above
+registers the reset of the station below, so ``u_station(k)`` enters and
+leaves reset k cycles after ``u_station0``. This keeps the reset to one
+registered hop a cycle, as for the buses. Each station gates the valids and
+readies that face its cores with its own stage. The stage registers are
+ordinary flops on chain 16, and ``test_mode`` does not bypass them. The
+ports see no difference, because ``u_station0`` holds the port registers. The
+cores take ``rst_n`` from the port and synchronize it themselves, so
+``u_station3`` enters and leaves reset about three cycles after its cores.
+
 Registers reset synchronously because ASAP7 has no scan flop with an
 asynchronous reset. Only control registers (valid bits, counters and state)
-take a reset, and wide data registers take none.
+take a reset, and wide data registers take none, except the spine's skid
+data registers.
 
 What each reset does alone, when a domain counts as in reset, the minimum
 lengths and the first cycle in which a port takes a transfer again are given
@@ -353,37 +579,41 @@ The design has full scan. All registers are on scan chains except the
 synchronizers. No chain mixes the two clock domains, so each core has a
 core-clock chain and a ring-clock chain, the top has one of each, and the top
 has 18 chains in all. The chains are stitched in the layout, which fixes their
-order and lengths. Both clocks shift at 100 MHz, with ``scan_en`` also holding
-the clock gates open.
+order and lengths, and the lengths so far are given in *Kasai-NC integration
+notes*, section Scan chains. Both clocks shift at 100 MHz, with ``scan_en``
+also holding the clock gates open.
 
 Floorplan
 ---------
 
-The strip is about 230 um wide and 970 um tall, fixed between the neighboring
-clusters on the east and west, with the NoC router to the south. A band of
-about 20 um on the south edge holds ``u_station0``, the ring head and the
-reset synchronizers, next to the ports. Above it the four pairs stand with
-channels of 10 um between them. The spine between the west and east columns
-is 30 um wide to start, and holds ``u_station1`` to ``u_station3`` and the
-repeaters of the spine buses. Each core is about 100 x 230 um, with all its
-pins on the spine side. ``u_core(2k)`` is placed as drawn and ``u_core(2k+1)``
+The strip is 230 um wide, fixed between the neighboring clusters on the east
+and west, with the NoC router to the south. A band of about 20 um on the south
+edge holds ``u_station0``, the ring head and the reset synchronizers, next to
+the ports. Above it the four pairs stand with channels of 10 um between them.
+The spine between the west and east columns is 30 um wide, and holds
+``u_station1`` to ``u_station3`` and the repeaters of the spine buses. Each
+core is 100 x 263 um, with all its pins on the spine side, and the strip is
+about 1,100 um tall. ``u_core(2k)`` is placed as drawn and ``u_core(2k+1)``
 mirrored, so the same edge faces the spine.
 
 Inside the west core (the east one is its mirror), the four synapse macros
 stand in two columns of two along the west edge, 168 um tall, with their pins
 facing east and a channel for pin access between the columns. The macros
-block M1 to M4 and the core routes only to M5, so east-west routing passes
-only between and around the macros. The columns must therefore leave the rest
-of the height open. The banks stand in two stacks of four in the middle,
-facing each other across the crossbar, and the lanes lie between the synapse
-columns and the banks. The two lookup macros, the last-sent macro, the sweep,
-the event FIFOs and the ring node sit on the spine side next to the pins.
+block M1 to M4 and the core routes only to M5, whose tracks are vertical, so
+east-west routing passes only between and around the macros. The columns must
+therefore leave the rest of the height open. The banks stand in two stacks of
+four in the middle, facing each other across the crossbar, and the lanes lie
+between the synapse columns and the banks. The two lookup macros, the
+last-sent macro, the sweep, the event FIFOs and the ring node sit on the spine
+side next to the pins. The core's 160 pins are on its east edge on M4.
 
 The cores route signals on M1 to M5 and bring the supply out as M5 straps,
 which are their block pins. The top routes signals up to M7. The spine buses
 run vertically on M7 over the spine channel and the cores' spine-side edges,
 with station taps on M6 and repeaters in the spine channel. M8 and M9 carry
-only power.
+only power. The top's 192 pins are on the south edge on M5, in the order ring
+and scan inputs, ingress, clocks, resets and test, egress, and scan outputs
+from west to east.
 
 Sizes and margins
 -----------------
@@ -399,28 +629,46 @@ over the core area at the floorplan. The macros of one core take
 * 8 x 8.36 x 28.0 = 1,872.6 um2 (banks),
 * 1 x 16.72 x 21.6 = 361.2 um2 (last sent),
 
-which is 9,256 um2. The cell estimate of 34,000 cells fills a 100 x 220 um
-core to 62%, so it stands for about 0.62 x 22,000 - 9,256 = 4,384 um2 of
-standard cells (about 0.13 um2 a cell). At 60% the core needs
-(9,256 + 4,384) / 0.60 = 22,733 um2, which is 227 um of height at a width of
-100 um. We round it to 100 x 230 um, where the estimate gives 59%. The outline
-is set from the first synthesis of the core and checked by the utilization
-script at the floorplan.
+which is 9,256 um2. The first synthesis of the core gives 32,840 cells of
+5,176 um2, which is 6,047 um2 once each flop is counted at the size of its
+scan twin, as it will be placed. At 60% the core needs
+(9,256 + 6,047) / 0.60 = 25,506 um2. The strip allows 100 um of width for each
+core, and the core area keeps 1.08 um on each side, so it is 97.84 um wide
+and must be 25,506 / 97.84 = 260.7 um tall, which rounds up to 966 rows of
+0.27 um, or 260.82 um. The outline is 100 x 262.98 um.
+
+The plan had 100 x 230 um, from an estimate of 34,000 cells at about 0.13 um2
+each (4,384 um2). The cell count came out close to the estimate, but the cells
+take 38% more area, because the 9,253 registers, counted as scan flops, bring
+the average to about 0.18 um2 a cell. Of the extra 33 um, the cell area
+accounts for about 28 um and the margins for the rest. The first placement of the core
+measured a utilization of 0.600 at the floorplan and 0.611 after placement.
 
 The width of 100 um holds the two synapse columns (33.4 um), the two bank
 stacks (16.7 um) and a spine-side macro (16.7 um) side by side, and leaves
-about 33 um for the pin-access channel, the lanes, the crossbar and the
-spine-side logic. The height of 230 um leaves 62 um open beside the 168 um
-synapse columns for east-west routing.
+about 31 um inside the margins for the pin-access channel, the lanes, the
+crossbar and the spine-side logic. The height leaves 95 um open beside the
+168 um synapse columns for east-west routing. Whether that is enough is still
+open (see *Kasai-NC design review*, R7). The global route probe after the
+first placement of the core had 15% of the die over capacity, and up to 211%
+in places, mostly horizontal wiring over the macros.
 
 Strip and channels
 ~~~~~~~~~~~~~~~~~~
 
 The strip is two cores and the spine wide, 2 x 100 + 30 = 230 um. Its height
-is the south band, four pairs and three channels, 20 + 4 x 230 + 3 x 10 =
-970 um, which is about four times the width. The channels between the pairs
-carry no planned signal route, and 10 um keeps them 2 um inside the
-specification's limit of 12 um.
+is the south band, four pairs and three channels, about
+20 + 4 x 263 + 3 x 10 = 1,102 um, which is about 4.8 times the width. The
+plan's 230 um core gave 970 um. The channels between the pairs carry no
+planned signal route, and 10 um keeps them 2 um inside the specification's
+limit of 12 um.
+
+The top flow has so far run on a stand-in core view of 100 x 236.25 um, so its
+figures are estimates, to be redone on the real core views. On that run the
+die is 230.904 x 997.110 um, with the cores on a grid of 0.432 x 2.16 um,
+the west cores at x = 0.432 um, the east cores at x = 130.464 um and a spine
+of 30.032 um. The south band is 21.6 um, the pairs stand at y = 21.6, 267.84,
+514.08 and 760.32 um (a pitch of 246.24 um), and the channels are 9.99 um.
 
 The width of the spine is the team's choice. Between pair 0 and pair 1 it
 carries the ingress bus (64 data bits, valid and ready), the egress bus (64 data
@@ -432,35 +680,58 @@ the taps of ``u_station0`` to pair 0, four buses of 66 wires, and holds about
 segments use well under half of them, and the lowest must spread over the
 cores' spine-side edges, which the cores leave free above M5. The width also
 holds the stations and the repeaters, and is checked by the top's global
-route.
+route. On the stand-in run the global-route probe left 19 tracks of overflow.
 
 Hop lengths
 ~~~~~~~~~~~
 
-The longest hop, from the south band to ``u_station1``, is about 370 um. That
-places ``u_station1`` level with the middle of pair 1, and the other stations
-stand level with the middle of their pairs, with the cores' event pins
-gathered at the same height on the spine-side edge. The other hops follow from
-the pair pitch of 230 + 10 = 240 um.
+Each station stands level with the middle of its pair, with the cores' event
+pins gathered at the same height on the spine-side edge. ``u_station0`` and
+the ring head stand in the south band, and ``u_station1`` to ``u_station3``
+are placed in regions 80 um tall centred on their pairs.
 
-========================================================  ==============
-Hop                                                       Length, about
-========================================================  ==============
-ports to ``u_station0``                                   within the band
-``u_station0`` to ``u_station1``                          370 um
-``u_station1`` to ``u_station2``, ``u_station2`` to       240 um
-``u_station3``
-``u_station0`` to the pins of pair 0                      125 um
-``u_station1`` to ``u_station3`` to the pins of their     15 um plus the
-pair                                                      pin spread
-ring, ``u_core(2k)`` to ``u_core(2k+1)``                  30 um
-ring, ``u_core(2k+1)`` to ``u_core(2k+2)``                240 um
-ring, ``u_core7`` back to the ring head                   850 um
-========================================================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
-The ring hops are long but run at 10 ns, so they need repeaters and no
-register. The station hops are checked by placed timing, and one that fails is
-fixed as described under Latency.
+   * - Hop
+     - Planned
+     - Stand-in placement
+   * - ports to ``u_station0``
+     - within the band
+     - within the band
+   * - ``u_station0`` to ``u_station1``
+     - 370 um
+     - 344 um
+   * - ``u_station1`` to ``u_station2``
+     - 240 um
+     - 254 um
+   * - ``u_station2`` to ``u_station3``
+     - 240 um
+     - 235 um
+   * - ``u_station0`` to the pins of pair 0
+     - 125 um
+     -
+   * - ``u_station1`` to ``u_station3`` to the pins of their pair
+     - 15 um plus the pin spread
+     -
+   * - ring, ``u_core(2k)`` to ``u_core(2k+1)``
+     - 30 um
+     -
+   * - ring, ``u_core(2k+1)`` to ``u_core(2k+2)``
+     - 240 um
+     -
+   * - ring, ``u_core7`` back to the ring head
+     - 850 um
+     -
+
+The planned lengths follow a pair pitch of 240 um. The real core's pitch is
+about 273 um, so the hops above ``u_station0`` and the ring hops between pairs
+grow with it. The ring hops are long but run at 10 ns, so they need repeaters
+and no register. On the stand-in run, nets longer than 50 um after global
+placement are assigned to M6 and M7, which took the placed worst slack from
+-130 ps to +32.0 ps. The station hops are checked by placed timing, and one
+that fails is fixed as described under Latency.
 
 Timing of the one-cycle loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,24 +746,39 @@ total and the select between that sum and a new row's base. Before TS was
 split off, the same loop held a nine-operand sum as well and came to about
 857 ps at RVT.
 
-In the scatter-add the loop runs from BK3's sum through the forwarding mux and
-a 32-bit add back into BK3. The neuron comparisons that steer the mux do not
-depend on the sum, so they are made a stage ahead and only the mux's data path
-is in the loop.
+In the scatter-add the loop runs from BK3's sum through its own adder and a
+2:1 mux back into BK3. The other forwarding sources and their selects are
+prepared a cycle early, so they are not in the loop.
 
-The fetch stall is a register set from the registered counts of the lane
-queues, so its paths are a short compare in front of it and its fan-out to the
-hold of the registers from FA to MU1 behind it. The crossbar's grant and the queue pop that follows it remain in one
-cycle. A stall taken in the same cycle as the grant would put the
-grant-and-pop loop near 820 ps, which is why the stall is registered and the
-spare entry exists.
+The fetch stall is a register set from the lane queues' occupancy, so its
+paths are a short compare in front of it and its fan-out to the hold of the
+registers from FA to MU1 behind it. The crossbar's grant and the queue pop
+that follows it remain in one cycle. A stall taken in the same cycle as the
+grant would put the grant-and-pop loop near 820 ps, which is why the stall is
+registered and the spare entry exists.
 
 The multiply is not a loop, but its split follows the same budget. An 8x8
 Booth multiply with its final add is about 880 ps at RVT, and the kit's own
 notes reached only 715 ps with 36% SLVT cells.
 
-These figures are estimates. The loops are checked by placed timing at SS
-with scan flops, clock gates, OCV and uncertainty, and by the SLVT count.
+The first placement of the core closed these paths with scan flops, clock
+gates, OCV and uncertainty in place:
+
+=========================  ============
+Check                      Result
+=========================  ============
+worst setup slack, func    +19.9 ps
+total negative slack       0
+worst hold slack           +25.3 ps
+worst setup slack, shift   +110.2 ps
+SLVT cells                 11.5%
+LVT cells                  19.9%
+RVT cells                  68.6%
+=========================  ============
+
+These results come before clock tree synthesis and routing, and the macros'
+timing rests on their typical-only views, so they are estimates until the
+routed core is timed.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -503,11 +789,22 @@ OCV, between a port pin and ``u_station0``'s register, which stands in the band
 next to the pins. The ring ports have 5 ns of the 10 ns ring period, and the
 scan ports 40% of the shift period.
 
-Each data and handshake input of a core is captured by a register at its pin,
-and each such output comes from a register at its pin. The core's port budgets
-therefore leave the core only the short wire between pin and register, and
-give the rest of the cycle to the top's hop from the station. They are set in the core's
-constraints and checked by flat timing.
+Every data and handshake pin of a core has a register behind it, so each hop
+between a station and a core is one register-to-register path split at the
+core pin. The top takes 60% of the period, 408 ps, for the station's
+clock-to-output, the fork or merge logic and up to about 150 um of spine wire
+with a repeater. The core keeps 680 - 408 - 20 = 252 ps for the pin buffer, a
+short wire and the setup of the pin register. Outputs split the same way. The
+ring pins split the 10 ns period the same way, with 6 ns outside the core.
+Minimum delays are 0, and in the ``shift`` mode every pin gets 40% of the
+10 ns period. The resets are bounded to 500 ps from the core pins to the
+synchronizers and to 2 ns from the top's ports. These budgets are set in the
+core's constraints and checked by flat timing.
+
+``u_station1`` placed alone (RVT, SS, without scan or OCV) had +142 ps of
+slack between its registers and +119 ps on its worst input, with its inputs
+arriving at 330 ps. Its valid outputs left 195 ps after the clock and its data
+outputs 135 ps after it.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -526,59 +823,142 @@ Macro                       Count  Each      Per core
 ==========================  =====  ========  =========
 
 The macros draw 29.5 mW a core and 236 mW in the cluster, which is 375 mA at
-0.63 V. Over the strip's 0.223 mm2 that is 1.06 W/mm2 before any logic power.
-The kit's notes measured 2.7% at 1.6 W/mm2 with one source point for each bump
-50 um apart, which scales to about 1.8% for the macros alone. A share of 2.0%
-at the top would leave almost nothing for logic power, so the top gets 2.25%
-and each core 0.75%.
+0.63 V. Over the planned strip of 0.223 mm2 that is 1.06 W/mm2 before any
+logic power, and the taller strip lowers it. The kit's notes measured 2.7% at
+1.6 W/mm2 with one source point for each bump 50 um apart, which scales to
+about 1.8% for the macros alone. A share of 2.0% at the top would leave almost
+nothing for logic power, so the top gets 2.25% and each core 0.75%.
 
 In the analysis the supply comes from the chip's bumps, 50 um apart for each
-rail, which puts about 90 bumps of each rail over the strip and about 4 mA of
-macro current on each. Each bump is fed as its pad area on the M9 straps, not
-as a single point, because the bump spreads its current over that area. The
-drop is checked by sign-off at both levels.
+rail, which puts about 90 bumps of each rail over the planned strip and about
+4 mA of macro current on each. Each bump is fed as its pad area on the M9
+straps, not as a single point, because the bump spreads its current over that
+area. The drop is checked by sign-off at both levels.
 
-Cell estimates and lanes
-~~~~~~~~~~~~~~~~~~~~~~~~
+The grid has M1 and M2 rails and M5 straps where the top has cells, M6 straps
+over the strip with vias onto the cores' M5 straps, 0.544 um M7 straps, and M8
+and M9 straps 1.6 um wide at a pitch of 12.5 um. M9 carries the supply pins.
 
-The estimate is 34,000 cells a core and 28,000 at the top, so about 300,000 in
-the cluster. These figures are set by the first synthesis of each level.
+Cell counts and lanes
+~~~~~~~~~~~~~~~~~~~~~
 
-``LANES`` may be 4 or 8, and 8 is planned. With 4 lanes the core has four
-banks of ``fakeregfile_128x64`` (8.36 x 33.6 um, 256 neurons each), consumes
-half a synapse word a cycle and its throughput halves. It has about 35% fewer
-cells (about 22,000), 11 macros of 8,507 um2, and its outline would be derived
-again from its first synthesis. The throughput targets scale with the lanes, at
-one update a cycle for each lane on conflict-free rows and 0.625 on random
-targets.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Cells
+     - Registers
+     - Area
+   * - first synthesis of the core
+     - 32,840
+     - 9,253
+     - 14,432 um2 (5,176 of cells, 9,256 of macros)
+   * - first placement of the core
+     - 37,126
+     - 9,253 (9,239 scan, 14 synchronizer)
+     - utilization 0.611
+   * - synthesis of the top, stand-in run
+     - 6,613
+     - 1,686
+     -
+   * - placement of the top, stand-in run
+     - 10,554
+     - 1,686 (1,678 scan, 8 synchronizer)
+     -
+
+The placed counts leave out the 6,063 tap and end cells and the 15 macros of
+each core. The placed top holds 3,880 buffers, 1,363 inverters, 24 clock gates
+and 71 tie cells, with 13.1% SLVT, 10.6% LVT and 76.3% RVT cells. The plan had
+estimated 34,000 cells for a core and 28,000 for the top. The cluster comes to
+8 x 32,840 + 6,613 = 269,333 cells at synthesis and
+8 x 37,126 + 10,554 = 307,562 placed.
+
+``LANES`` may be 4 or 8. The first synthesis with 8 lanes came within 4% of
+the estimate of 34,000 cells, so ``LANES`` stays 8. With 4 lanes the core has
+four banks of ``fakeregfile_128x64`` (8.36 x 33.6 um, 256 neurons each),
+consumes half a synapse word a cycle and its throughput halves. It would have
+about 35% fewer cells and 11 macros of 8,507 um2, and its outline would be
+derived again from its own first synthesis. The throughput targets scale with
+the lanes, at one update a cycle for each lane on conflict-free rows and 0.625
+on random targets.
 
 Protocol models
 ---------------
 
 Two protocol models in Murphi cover the parts of the design whose ordering and
-replay rules carry its function. They run outside CI with ``make model``.
+replay rules carry its function. They run outside CI with ``make model``,
+which checks the models as built and then variants with one constant changed,
+each of which must reach its named error.
 
 The scatter-add model follows the core's pipeline cycle by cycle, one rule
-firing per clock edge, at the smallest size at which requests collide: two
-lanes, two banks, four neurons, three axons with rows of up to two words, an
-event FIFO of two, lane queues of two entries and a spare, and two spikes a
-timestep. Its rows are chosen so that two lanes meet on one bank and on one
-neuron. It contains the input register, the event FIFO, LK0 and LK1, the fetch
-and the stages to MU1 with the registered stall, the lane queues with the
-two-entry look-ahead, the round-robin crossbar, the bank pipelines with
-forwarding, and the end-of-timestep drain and sweep. It checks that each update
-is applied once and lands in its own bank, that no queue overflows, that the
-sweep starts only after every earlier spike is written and runs alone, and
-that the core always drains. The values are counts modulo 8 rather than real
-sums, and the multiply, the target arithmetic and the sweep's arithmetic and
-egress are left out. To keep the state space finite, the pre-activations
-return to zero at the end of each sweep.
+firing per clock edge, at the smallest size at which requests collide. It has
+three lanes, two banks and four neurons (0 and 2 share a bank word), three
+axons with rows of up to two words, an event FIFO of two, a stall threshold of
+two entries plus the spare, and at most two spikes a timestep. It contains the
+input register, the event FIFO, the row lookup, the fetch and the stages to
+MU1 with the registered stall, the lane queues with the two-entry look-ahead,
+the round-robin crossbar, the bank pipelines with three forwarding sources, and
+the end-of-timestep drain and sweep. It checks that each update lands in its
+own bank and is applied exactly once, that no queue overflows, that the sweep
+starts only after every earlier spike is written and runs alone, and that the
+core always drains. The values are counts modulo 8 rather than real sums, and
+the pre-activations return to zero at the end of each sweep, to keep the state
+space finite. It leaves out the two slots of a flit, the target arithmetic,
+the products, the sweep's arithmetic and emission, egress back-pressure, the
+ring, reset, the clear, rows of length 0 and any macro latency beyond one
+cycle a stage. It explores 49,992 states in 11 s.
 
-The spine model contains the stations' ingress fork with per-slot delivery
-and delivered bits, the egress merge, and the end-of-timestep ordering. It
-checks that no flit is lost or duplicated, that each core receives its flits
-in order with each end flit behind the spikes before it, and that the spine
-cannot deadlock.
+The spine model has two stations and three cores, two slots a flit, skid
+buffers of two, core FIFOs of two, and runs of three flits drawn from five
+kinds. It contains the stations' ingress fork with per-slot delivery and
+delivered bits, the egress merge and the end-of-timestep ordering. It checks
+that each core gets only its own slots, never an empty flit or an end flit
+with slot 1 valid, that no flit is lost, duplicated or reordered on the way to
+a core or back out of it, that each egress flit names its source, and that
+every flit is delivered. In its merge any waiting input may win, which covers
+the weighted round-robin for safety but not its fairness, so fairness is left
+to the top bench. It leaves out a broadcast spike and an end flit for a subset
+of the cores (they were cut to bring the run down from 224 s), the bit layout,
+latency, reset, the full four stations and eight cores, and the coupling to the
+router. It explores 1,896,642 states in 78 s.
+
+Each counterexample below comes from a variant of a model and is kept as a
+check that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 10 40
+
+   * - Variant
+     - Error
+     - States
+     - Meaning for the design
+   * - the plan's drain rule, which waits only on the fetch
+     - the sweep starts while an earlier spike is in flight
+     - 135
+     - A spike in LK0 is missed. The drain covers the row lookup and the rows
+       not yet fetched (review S1).
+   * - the drain also waits on the input register
+     - deadlock
+     - 299
+     - A spike of the next timestep in the input register can never enter
+       the full FIFO. The drain ignores the input register (review M1).
+   * - two forwarding sources
+     - an idle datapath holds every update exactly once (fails)
+     - 28,532
+     - The write at the edge of the read is lost. Forwarding has three
+       sources (review M2).
+   * - no spare entry
+     - a lane queue overflows
+     - 10,467
+     - The word that passes the registered stall has nowhere to go. Each
+       lane queue keeps its spare entry.
+   * - whole-flit delivery in the spine
+     - a core gets the wrong slots
+     - 9
+     - A core applies another core's slot. Each copy keeps only its own
+       slots (review R2).
 
 Verification
 ------------
@@ -599,15 +979,21 @@ The benches print the following figures.
 Figure                                  Bench       Measured
 ======================================  ==========  ================================================
 ``FIGURE lanes``                        core        the value of ``LANES``
-``FIGURE dense_updates_per_cycle``      core        conflict-free rows, from the first to the last
-                                                    bank write of the phase
-``FIGURE random_updates_per_cycle``     core        random targets, from the first to the last bank
-                                                    write of the phase
+``FIGURE dense_updates_per_cycle``      core        4,096 updates on conflict-free rows over the
+                                                    phase's window
+``FIGURE random_updates_per_cycle``     core        4,096 updates on random targets over the
+                                                    phase's window
 ``FIGURE ingress_latency_cycles``       top         ingress port to the input register of the
                                                     farthest pair, without contention
 ``FIGURE egress_latency_cycles``        top         output register of the farthest pair to the
                                                     egress port, without contention
 ======================================  ==========  ================================================
+
+The core bench sees only its ports, so a phase's window is the time from its
+first spike taken to the first event of the sweep that follows, less the same
+time for a one-word calibration row, plus one. Neuron 0 is set to emit in
+every phase, so the first event leaves at the same point of each sweep. The
+workload run printed 8, 8.00 and 6.00.
 
 Sign-off adds mutants, from the first landing whose bench passes, and
 coverage from RTL freeze. Short scripts of our own cover what sign-off does
