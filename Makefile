@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench mutants mutants-core mutants-top model flow check early signoff clean
+.PHONY: all ci bench mutants mutants-core mutants-top model flow check early pictures signoff clean
 
 all: flow
 
@@ -30,6 +30,21 @@ mutants-top:
 flow: place-core place-top
 
 check: check-core check-top
+
+# Small pictures of each placed level
+PICTURES := runs/pictures
+
+pictures: $(PICTURES)/core_placed.png $(PICTURES)/top_placed.png
+
+$(PICTURES)/core_placed.png: $(CORE_RESULTS)/3_placed.def $(CORE_FLOW_DIR)/scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_HEIGHT=600 \
+	    openroad -exit -no_splash $(CORE_FLOW_DIR)/scripts/picture.tcl > $(CORE_REPORTS)/3_small_picture.log 2>&1
+
+$(PICTURES)/top_placed.png: $(TOP_RESULTS)/3_placed.def $(TOP_SCRIPTS)/top_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_HEIGHT=1000 \
+	    openroad -exit -no_splash $(TOP_SCRIPTS)/top_picture.tcl > $(TOP_REPORTS)/3_small_picture.log 2>&1
 
 # Constraints and taps on each level's placed layout
 early: place-core place-top

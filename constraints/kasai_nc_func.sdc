@@ -3,6 +3,8 @@
 # Clocks
 create_clock -name clk -period 680 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The clocks cross only inside the cores, whose views have no path from one clock to the
+# other, so this level needs no crossing bound.
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -51,10 +53,11 @@ set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain 2} {
-    lappend core_scan_in scan_in[$chain]
-    lappend core_scan_out scan_out[$chain]
-    lappend ring_scan_in scan_in[expr {$chain + 1}]
-    lappend ring_scan_out scan_out[expr {$chain + 1}]
+    set ring_chain [expr {$chain + 1}]
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+    lappend ring_scan_in "scan_in\[$ring_chain\]"
+    lappend ring_scan_out "scan_out\[$ring_chain\]"
 }
 set_input_delay {*}$router_side -max 270 [get_ports $core_scan_in]
 set_input_delay {*}$router_side -min 0 [get_ports $core_scan_in]
@@ -64,6 +67,11 @@ set_input_delay {*}$ring_side -max 5000 [get_ports $ring_scan_in]
 set_input_delay {*}$ring_side -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring_side -max 5000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_side -min 0 [get_ports $ring_scan_out]
+# scan_en is held low here, so no scan flop captures its SI and nothing samples the scan outputs.
+# Setup on these ports is false in this mode; shift mode times the chains, and hold stays checked.
+set_false_path -setup -from [get_ports [concat $core_scan_in $ring_scan_in]]
+# The chains' last flops drive the scan outputs, which only the tester reads in shift mode.
+set_false_path -setup -to [get_ports [concat $core_scan_out $ring_scan_out]]
 
 # Resets
 # rst_n and ring_rst_n assert asynchronously and are released through a synchronizer in every
@@ -72,18 +80,9 @@ set_output_delay {*}$ring_side -min 0 [get_ports $ring_scan_out]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# The resets reach the ready and valid outputs only through the consensus term of the
-# synchronizers' bypass mux, which cannot change them while test_mode is low. The path
-# keeps a bound of one core clock period inside the cluster.
-set_max_delay 950 -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
-
-# Ring and core clock crossing
-# Data cross under a request and acknowledge handshake and are held until acknowledged,
-# so each path only has to settle within one core clock period (the shorter clock).
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# The same handshake bound applies to the acknowledge and the reset state going back.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The two clocks are asynchronous, so hold across the crossing has no meaning.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Likewise in the other direction.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The raw resets reach the reset-gated handshake outputs only through the synchronizers' test
+# bypass, which synthesis maps to (~test_mode | arst_n) & (test_mode | sync) & (arst_n | sync).
+# With test_mode low that is the synchronized reset alone, so the raw reset cannot change these
+# outputs, but case analysis cannot cut the arc of the consensus term. Shift mode, where the
+# bypass is real, bounds the same paths.
+set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [get_ports {ingress_ready egress_valid ring_out_frame}]

@@ -3,6 +3,8 @@
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The clocks cross only inside the cores, whose views have no path from one clock to the
+# other, so this level needs no crossing bound.
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -33,10 +35,11 @@ set core_outputs {ingress_ready egress_valid egress_data[*]}
 set ring_inputs {ring_in_data[*] ring_in_frame}
 set ring_outputs {ring_out_data[*] ring_out_frame}
 for {set chain 0} {$chain < 18} {incr chain 2} {
-    lappend core_inputs scan_in[$chain]
-    lappend core_outputs scan_out[$chain]
-    lappend ring_inputs scan_in[expr {$chain + 1}]
-    lappend ring_outputs scan_out[expr {$chain + 1}]
+    set ring_chain [expr {$chain + 1}]
+    lappend core_inputs "scan_in\[$chain\]"
+    lappend core_outputs "scan_out\[$chain\]"
+    lappend ring_inputs "scan_in\[$ring_chain\]"
+    lappend ring_outputs "scan_out\[$ring_chain\]"
 }
 
 # Core clock pins
@@ -62,13 +65,3 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The tester holds the resets through the whole shift, so they have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# Ring and core clock crossing
-# The chains never mix the clocks, and the handshake between them keeps its functional bound.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# The same handshake bound applies to the acknowledge and the reset state going back.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The two clocks are asynchronous, so hold across the crossing has no meaning.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Likewise in the other direction.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -49,12 +49,15 @@ set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
 
 # Outline and aspect
-# The strip is about four times taller than wide.
+# The neighbouring clusters fix the strip's width at about 230 um. Its height follows
+# from the cores' outline at 60% utilization, which makes the strip about 4.8 times
+# taller than wide, so the aspect is held to 3.5 to 5.
 set die [$block getDieArea]
 set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 set aspect [expr {$die_h / $die_w}]
-verdict aspect [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "%.3f x %.3f um, height %.2f times the width" $die_w $die_h $aspect]
+verdict width [expr {$die_w >= 228.0 && $die_w <= 235.0}] [format "strip %.3f um wide" $die_w]
+verdict aspect [expr {$aspect >= 3.5 && $aspect <= 5.0}] [format "%.3f x %.3f um, height %.2f times the width" $die_w $die_h $aspect]
 
 # Cores, orientations and sides
 set cores {}

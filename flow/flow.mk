@@ -37,16 +37,18 @@ CORE_SYNTH_ENV := \
 
 # Layout flow
 # The platform's list bars every scan flop and clock gate; the layout gets them back and
-# bars DFFHQx4, which has no scan twin.
-CORE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# bars DFFHQx4, which has no scan twin. The flow's stage goals must run in order, so its
+# make gets one job even when this make has several.
+CORE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CORE_CONFIG) WORK_HOME=$(CORE_BUILD) FLOW_VARIANT=base \
     NUM_CORES=$(CORE_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*"
 
 # Stage inputs
 CORE_SYNTH_INPUTS := $(CORE_RTL) $(CORE_SDC) $(SYNTH_SCRIPT_FILE) $(TOOLS_DIR)/tools.mk
-CORE_FLOORPLAN_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,outline.tcl scan_common.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
-CORE_PLACE_INPUTS := $(CORE_CONFIG) $(CORE_FLOW_DIR)/scripts/scan_stitch.tcl
+CORE_FLOORPLAN_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,outline.tcl dont_use.tcl scan_common.tcl scan_swap.tcl \
+    pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+CORE_PLACE_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl scan_stitch.tcl)
 
 define content_stamp
 $(CORE_STAMPS)/$(1).sha: FORCE_CORE_STAMP
@@ -58,7 +60,7 @@ $(eval $(call content_stamp,synth,$(CORE_SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(CORE_FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(CORE_PLACE_INPUTS)))
 
-.PHONY: FORCE_CORE_STAMP synth-core floorplan-core place-core check-core
+.PHONY: FORCE_CORE_STAMP synth-core floorplan-core place-core views-core check-core
 
 # Synthesis
 synth-core: $(CORE_RESULTS)/1_synth.odb
@@ -92,6 +94,20 @@ $(CORE_RESULTS)/3_placed.def: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE
 $(CORE_RESULTS)/3_placed.png: $(CORE_RESULTS)/3_placed.def $(CORE_FLOW_DIR)/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
 	    openroad -exit -no_splash $(CORE_FLOW_DIR)/scripts/picture.tcl > $(CORE_REPORTS)/3_picture.log 2>&1
+
+# Views of the placed core for the top
+# Each corner gets a session of its own: with several corners loaded, the fast view took the
+# slow corner's clock-to-output.
+CORE_VIEW_CORNERS := SS TT FF
+CORE_VIEW_FILES := $(CORE_RESULTS)/neuron_core.lef $(foreach corner,$(CORE_VIEW_CORNERS),$(CORE_RESULTS)/neuron_core_$(corner).lib)
+
+views-core: $(CORE_VIEW_FILES)
+
+$(CORE_VIEW_FILES) &: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_SDC) $(CORE_FLOW_DIR)/scripts/core_views.tcl
+	for corner in $(CORE_VIEW_CORNERS); do \
+	    RESULTS_DIR=$(CORE_RESULTS) VIEW_CORNER=$$corner VIEW_SDC=$(CORE_SDC) \
+	    $(call pnr_script,$(CORE_FLOW_DIR)/scripts/core_views.tcl) > $(CORE_REPORTS)/3_views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed design
 check-core: $(CORE_RESULTS)/3_placed.def

@@ -43,7 +43,8 @@ TOP_SYNTH_ENV := \
     SYNTH_NETLIST=$(TOP_RESULTS)/1_2_yosys.v
 
 # Layout flow
-TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# As for the core, the flow's stage goals run one at a time.
+TOP_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
     NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*"
@@ -89,7 +90,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 	$(TOP_ORFS) do-floorplan
 
 # Placement: scan stitching, global and detailed placement, timing repair
-place-top: $(TOP_RESULTS)/3_placed.png
+place-top: $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW) $(TOP_RESULTS)/3_placed.png
 
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing

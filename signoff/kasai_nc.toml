@@ -2,9 +2,9 @@ include = "signoff/kasai_nc.limits.toml"
 design = "designs/kasai_nc.json"
 
 [files]
-synth = "build/flow_top/kasai_nc/results/asap7/kasai_nc/base/1_2_yosys.v"
-def = "build/flow_top/kasai_nc/results/asap7/kasai_nc/base/6_final.def"
-gds = "build/flow_top/kasai_nc/results/asap7/kasai_nc/base/6_final.gds"
+synth = "build/flow_top/results/asap7/kasai_nc/base/1_2_yosys.v"
+def = "build/flow_top/results/asap7/kasai_nc/base/6_final.def"
+gds = "build/flow_top/results/asap7/kasai_nc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,13 @@ sdc = ["constraints/kasai_nc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kasai_nc_shift.sdc"]
+
+# Scan ports, idle in functional mode, at no less than the event ports' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -27,6 +27,13 @@ modes = ["func"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
+# Scan ports, idle in functional mode, at no less than the event pins' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.408]
+output_ns = [0.0, 0.408]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

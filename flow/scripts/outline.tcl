@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
+# Cells barred from the floorplan's repair
+source [file join [file dirname [info script]] dont_use.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
