@@ -144,14 +144,17 @@ proc columns {insts} {
 
 set synapse [dict get $macros fakeram_256x128]
 set synapse_columns [columns $synapse]
-if {[llength $synapse] != 4 || [orientations $synapse] ne "MY" || [llength $synapse_columns] != 2} {
-    miss "synapse memories: want four, pins east (MY), in two columns"
+# Three synapse memories stand in a column on the west edge and the fourth
+# beside the top one, all with their pins east.
+set west_count [llength [lmap inst $synapse {expr {[[$inst getBBox] xMin] == [lindex $synapse_columns 0] ? $inst : [continue]}}]]
+if {[llength $synapse] != 4 || [orientations $synapse] ne "MY" || [llength $synapse_columns] != 2 || $west_count != 3} {
+    miss "synapse memories: want four, pins east (MY), three in the west column and one beside it"
 } elseif {[lindex $synapse_columns 0] - [$core xMin] > $halo_x} {
     miss "the west synapse column does not stand on the west edge"
 } else {
     set west_edge [expr {[lindex $synapse_columns 0] + [[[lindex $synapse 0] getBBox] getDX]}]
     set channel [um [expr {[lindex $synapse_columns 1] - $west_edge}]]
-    pass [format "synapse memories in two columns facing east, pin channel %.2f um" $channel]
+    pass [format "synapse memories three in the west column and one beside it, facing east, pin channel %.2f um" $channel]
 }
 
 set banks [dict get $macros fakeregfile_64x64]
@@ -222,8 +225,8 @@ foreach blockage [$block getBlockages] {
         incr channel_blockages
     }
 }
-if {$channel_blockages != 2} {
-    miss "the synapse pin channel lacks its two partial placement blockages"
+if {$channel_blockages != 1} {
+    miss "the synapse pin channel lacks its partial placement blockage"
 } else {
     pass "the synapse pin channel keeps a partial placement blockage"
 }

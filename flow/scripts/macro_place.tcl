@@ -1,10 +1,10 @@
 # Macro placement from the data flow
 #
-# West edge: the four synapse memories in two columns of two, pins facing east, with a
-# pin-access channel between the columns. Middle: the eight banks in two stacks of four,
-# facing each other across the crossbar. Spine side (east): the two lookup memories facing
-# each other in the north-east corner, and the last-sent memory in the south-east corner
-# facing west. All macros are fixed, so the macro placer leaves them as they are.
+# West edge: three synapse memories in one column, pins facing east, and the fourth beside
+# the top one across a pin channel, also facing east. Middle: the eight banks in two stacks
+# of four, facing each other across the crossbar. Spine side (east): the two lookup memories
+# facing each other in the north-east corner, and the last-sent memory in the south-east
+# corner facing west. All macros are fixed, so the macro placer leaves them as they are.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -41,29 +41,44 @@ proc macro_size {master_name} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Synapse columns
-# The macros block M1 to M4, so the corridor between the two memories of a column is the
-# way east for the signals of the west column's pins.
+# Synapse memories
+# The macros block M1 to M4. A column on the west edge with its pins facing east blocks no
+# route, since nothing lies west of it; a second column of two cut the core's east-west
+# routing to one corridor and overflowed. So three memories stand in the column and only
+# the fourth stands inside the core, beside the top one.
 lassign [macro_size fakeram_256x128] synapse_w synapse_h
 set synapse [macros_of fakeram_256x128]
-set synapse_gap $::env(SYNAPSE_CORRIDOR)
-set column_h [expr {2 * $synapse_h + $synapse_gap}]
+set synapse_gap $::env(SYNAPSE_GAP)
+set column_h [expr {3 * $synapse_h + 2 * $synapse_gap}]
 set column_y [snap [expr {($core_y0 + $core_y1 - $column_h) / 2}] 2.16]
+set column_top [expr {[snap [expr {$column_y + 2 * ($synapse_h + $synapse_gap)}] 2.16] + $synapse_h}]
+if {$column_y < $core_y0 || $column_top > $core_y1} {
+    error [format "synapse column from %.2f to %.2f um leaves the core (%.2f to %.2f um)" \
+        $column_y $column_top $core_y0 $core_y1]
+}
 set west_x [snap $core_x0 0.432 $core_x0]
-set inner_x [snap [expr {$west_x + $synapse_w + $::env(SYNAPSE_CHANNEL)}] 0.432 $core_x0]
-foreach inst $synapse x [list $west_x $west_x $inner_x $inner_x] row {0 1 0 1} {
-    place_at $inst $x [snap [expr {$column_y + $row * ($synapse_h + $synapse_gap)}] 2.16] MY
+foreach inst [lrange $synapse 0 2] row {0 1 2} {
+    place_at $inst $west_x [snap [expr {$column_y + $row * ($synapse_h + $synapse_gap)}] 2.16] MY
 }
 
+# The fourth memory stands 8.64 um below the column's top. The strip above it is the pin
+# channel's way east; at 2 um it overflowed in global routing.
+set inner_x [snap [expr {$west_x + $synapse_w + $::env(SYNAPSE_CHANNEL)}] 0.432 $core_x0]
+set inner_y [snap [expr {$column_top - $synapse_h - 8.64}] 2.16]
+place_at [lindex $synapse 3] $inner_x $inner_y MY
+
 # Bank stacks
-# The east stack leaves a band along the pins for the event FIFOs, the ring node and the sweep.
-# Corridors between the banks let the lanes reach the crossbar and the sweep reach the banks.
+# The bank pipelines and the sweep belong in the crossbar channel, between the pins of both
+# stacks. The east stack therefore leaves only a narrow band along the spine edge: with a
+# 12 um band the placer split the sweep and some bank registers across the east stack, and
+# their wires overflowed its corridors. Corridors between the banks let the lanes reach the
+# crossbar.
 lassign [macro_size fakeregfile_64x64] bank_w bank_h
 set banks [macros_of fakeregfile_64x64]
 set stack_gap $::env(BANK_CORRIDOR)
 set stack_h [expr {4 * $bank_h + 3 * $stack_gap}]
 set stack_y [snap [expr {($core_y0 + $core_y1 - $stack_h) / 2}] 2.16]
-set east_band 12.0
+set east_band 4.0
 set east_stack_x [snap [expr {$core_x1 - $east_band - $bank_w}] 0.432 $core_x0]
 set west_stack_x [snap [expr {$east_stack_x - $::env(CROSSBAR_CHANNEL) - $bank_w}] 0.432 $core_x0]
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
@@ -99,16 +114,13 @@ foreach inst [macros_of fakeram7_128x64] {
 }
 
 # Synapse pin channel
-# A partial blockage beside each pair of memories keeps half the channel free for the routes
-# from the west column's pins. It stops 0.5 um short of the row ends, where the end caps
-# stand, and leaves the corridor rows open.
-foreach row {0 1} {
-    set bottom [snap [expr {$column_y + $row * ($synapse_h + $synapse_gap)}] 2.16]
-    set channel [odb::dbBlockage_create $block \
-        [expr {round(($west_x + $synapse_w + $halo_x + 0.5) * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round(($inner_x - $halo_x - 0.5) * $dbu)}] [expr {round(($bottom + $synapse_h) * $dbu)}]]
-    $channel setMaxDensity 50
-}
+# A partial blockage between the top memory and the fourth keeps half the channel free for
+# the routes from the top memory's pins. It stops 0.5 um short of the row ends, where the
+# end caps stand.
+set channel [odb::dbBlockage_create $block \
+    [expr {round(($west_x + $synapse_w + $halo_x + 0.5) * $dbu)}] [expr {round($inner_y * $dbu)}] \
+    [expr {round(($inner_x - $halo_x - 0.5) * $dbu)}] [expr {round(($inner_y + $synapse_h) * $dbu)}]]
+$channel setMaxDensity 50
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
