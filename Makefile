@@ -10,6 +10,7 @@ all: flow
 
 include flow/flow.mk
 -include flow/top.mk
+include tools/equivalence.mk
 include model/model.mk
 
 # Lock, design and bench at each level
@@ -51,11 +52,12 @@ early: place-core place-top
 	$(SIGNOFF) run signoff/neuron_core.toml --early $(CORE_RESULTS)/3_placed.def
 	$(SIGNOFF) run signoff/kasai_nc.toml --early $(TOP_RESULTS)/3_placed.def
 
-# What CI runs on every landing: benches first, then mutants beside the flow
+# What CI runs on every landing: benches first, then mutants beside the flow, then the
+# checks and proofs of the placed layouts
 ci:
 	$(MAKE) bench
 	$(MAKE) -j 3 mutants-core mutants-top flow
-	$(MAKE) check early
+	$(MAKE) check early equivalence
 
 clean:
 	rm -rf build/*

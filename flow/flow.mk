@@ -83,8 +83,8 @@ place-core: $(CORE_RESULTS)/3_placed.png
 $(CORE_RESULTS)/3_6_place_repair_timing.odb: $(CORE_RESULTS)/2_floorplan.odb $(CORE_STAMPS)/place.sha
 	$(CORE_ORFS) do-place do-3_6_place_repair_timing
 
-# The DEF and the flow's timing come first, then each mode's timing at the slow corner.
-$(CORE_RESULTS)/3_placed.def: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_FLOW_DIR)/scripts/placed_views.tcl
+# The DEF, the netlist and the flow's timing come first, then each mode's timing at the slow corner.
+$(CORE_RESULTS)/3_placed.def $(CORE_RESULTS)/3_placed.v &: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_FLOW_DIR)/scripts/placed_views.tcl
 	for mode in flow func shift; do \
 	    RESULTS_DIR=$(CORE_RESULTS) REPORTS_DIR=$(CORE_REPORTS) TIMING_MODE=$$mode \
 	    MODE_SDC=$(CORE_REPO_DIR)/constraints/neuron_core_$$mode.sdc \

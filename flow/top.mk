@@ -95,7 +95,7 @@ place-top: $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW) $(TOP_RESULTS)/3_placed.png
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-place do-3_6_place_repair_timing
 
-$(TOP_RESULTS)/3_placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SCRIPTS)/top_placed_views.tcl
+$(TOP_RESULTS)/3_placed.def $(TOP_RESULTS)/3_placed.v &: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SCRIPTS)/top_placed_views.tcl
 	RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
 	    $(call pnr_script,$(TOP_SCRIPTS)/top_placed_views.tcl) > $(TOP_REPORTS)/3_placed_views.log 2>&1
 

@@ -1,4 +1,4 @@
-# DEF and timing of the placed core, at the slow corner
+# DEF, netlist and timing of the placed core, at the slow corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {R L SL} {
@@ -15,6 +15,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
 read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
 if {$::env(TIMING_MODE) eq "flow"} {
     write_def $::env(RESULTS_DIR)/3_placed.def
+    write_verilog $::env(RESULTS_DIR)/3_placed.v
     read_sdc $::env(RESULTS_DIR)/3_place.sdc
 } else {
     read_sdc $::env(MODE_SDC)

@@ -1,4 +1,4 @@
-# DEF and timing of the placed top at the slow corner, with the hops of the spine
+# DEF, netlist and timing of the placed top at the slow corner, with the hops of the spine
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {RVT LVT SLVT} {
@@ -11,6 +11,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $::env(TOP_CORE_LIB_SLOW)
 read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
 write_def $::env(RESULTS_DIR)/3_placed.def
+write_verilog $::env(RESULTS_DIR)/3_placed.v
 
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $platform/setRC.tcl
