@@ -46,7 +46,10 @@ set_thread_count $threads
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages beside the netlist, as hints for the equivalence check
+set stages [file join [file dirname $::env(SYNTH_NETLIST)] 1_2_stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # Results
 report_results
