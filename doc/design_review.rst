@@ -77,11 +77,13 @@ the benches and the first layout of the core. Every fix is carried by
      - Two synapse macros and a lookup macro made a 210 um column in a 220 um
        core. About 480 nets had to cross about 305 usable tracks beside it.
      - serious
-     - Columns of two synapse macros (168 um), with the lookup macros on the
-       spine side. Still open: the global route probe after the first
-       placement of the core had 15% of the die over capacity at best, up to
-       211% in places, mostly horizontal wiring over the macros, where M1 to
-       M4 are blocked and M5 runs vertically.
+     - The plan's columns of two (168 um) still overflowed: the inner column
+       stood inside the core, 581 nets had pins on both sides of it, and
+       global routing after placement was 15,974 tracks over capacity. Fixed
+       by three synapse macros in one column on the west edge, where they
+       block nothing, and the fourth beside the top one, with the lookup
+       macros on the spine side: 49 tracks over capacity, 109% at the worst
+       spot. Open until a global route with no overflow.
      - the core's global route without overflow, and its congestion map
    * - R8
      - The target recurrence with its nine-operand sum came to about 857 ps at

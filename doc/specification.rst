@@ -596,14 +596,18 @@ core is 100 x 263 um, with all its pins on the spine side, and the strip is
 about 1,100 um tall. ``u_core(2k)`` is placed as drawn and ``u_core(2k+1)``
 mirrored, so the same edge faces the spine.
 
-Inside the west core (the east one is its mirror), the four synapse macros
-stand in two columns of two along the west edge, 168 um tall, with their pins
-facing east and a channel for pin access between the columns. The macros
+Inside the west core (the east one is its mirror), three synapse macros
+stand in one column on the west edge, 256 um tall, with their pins facing
+east, and the fourth stands beside the top one across a 10 um pin channel,
+also facing east, with its top 8.64 um below the column's top. The macros
 block M1 to M4 and the core routes only to M5, whose tracks are vertical, so
-east-west routing passes only between and around the macros. The columns must
-therefore leave the rest of the height open. The banks stand in two stacks of
-four in the middle, facing each other across the crossbar, and the lanes lie
-between the synapse columns and the banks. The two lookup macros, the
+east-west routing passes only between and around the macros. A column on the
+west edge blocks nothing, since nothing lies west of it. The plan's two
+columns of two put the second column inside the core, and every wire from the
+first column's pins had to pass it (see R7 below). The banks stand in two
+stacks of four in the middle, facing each other across a 22 um crossbar
+channel that holds the bank pipelines and the sweep, and the lanes lie
+between the synapse memories and the banks. The two lookup macros, the
 last-sent macro, the sweep, the event FIFOs and the ring node sit on the spine
 side next to the pins. The core's 160 pins are on its east edge on M4.
 
@@ -644,14 +648,15 @@ the average to about 0.18 um2 a cell. Of the extra 33 um, the cell area
 accounts for about 28 um and the margins for the rest. The first placement of the core
 measured a utilization of 0.600 at the floorplan and 0.611 after placement.
 
-The width of 100 um holds the two synapse columns (33.4 um), the two bank
-stacks (16.7 um) and a spine-side macro (16.7 um) side by side, and leaves
-about 31 um inside the margins for the pin-access channel, the lanes, the
-crossbar and the spine-side logic. The height leaves 95 um open beside the
-168 um synapse columns for east-west routing. Whether that is enough is still
-open (see *Kasai-NC design review*, R7). The global route probe after the
-first placement of the core had 15% of the die over capacity, and up to 211%
-in places, mostly horizontal wiring over the macros.
+The column of three synapse macros takes 3 x 84.0 + 2 x 2.16 = 256.3 um of
+the 260.82 um core height, so the floorplan script stops if a later synthesis
+shrinks the core by about 2% or more. The first placement with the plan's two
+columns of two overflowed in global routing by 15,974 tracks (15% of the die
+over capacity, up to 211%), 13,000 of them around the inner column, because
+581 nets had pins on both sides of it. With the column of three and the fourth
+macro beside its top, global routing after placement overflows by 49 tracks,
+with 109% at the worst spot (see *Kasai-NC design review*, R7, and the run
+records).
 
 Strip and channels
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,6 @@
+run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,area_um2,record
+core-p1,2026-12-23,da58829,neuron_core,placed (ideal clocks),19.9,0,25.3,15974 (global route probe),not routed,26298 (die 100.000 x 262.980),core_floorplan.rst
+top-p1,2026-12-23,da58829,kasai_nc,placed on a stand-in core view (ideal clocks),32.0,0,29.6,19 (global route probe),not routed,230236 (die 230.904 x 997.110),first_placement.rst
+top-p2,2026-12-23,76317be,kasai_nc,placed on core-p1's views (ideal clocks),28.6,0,29.6,not measured,not routed,254364 (die 230.904 x 1101.600),first_placement.rst
+core-p2,2026-12-23,cb9e477,neuron_core,placed (ideal clocks),21.8,0,20.3,49 (global route probe),not routed,26298 (die 100.000 x 262.980),core_floorplan.rst
+top-p3,2026-12-23,cb9e477,kasai_nc,placed on core-p2's views (ideal clocks),32.7,0,12.3,not measured,not routed,254364 (die 230.904 x 1101.600),first_placement.rst
