@@ -343,6 +343,14 @@ def ring_case(synapses):
         script.write(target, offsets[-1], rng.getrandbits(8 * width))
         script.read(target, offsets[-1])
 
+    script.comment("a write to one lookup macro leaves the word at the same address of the other")
+    for offset in (37, 293):
+        script.write(nc.TARGET_LOOKUP, offset, rng.getrandbits(64))
+    script.write(nc.TARGET_LOOKUP, 37, rng.getrandbits(64))
+    script.read(nc.TARGET_LOOKUP, 293)
+    script.write(nc.TARGET_LOOKUP, 293, rng.getrandbits(64))
+    script.read(nc.TARGET_LOOKUP, 37)
+
     script.comment("registers: widths and the read-only STATUS")
     script.write(nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD, 0xFFFFFFFFFFFFFFFFA5)
     script.read(nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD)
@@ -353,7 +361,7 @@ def ring_case(synapses):
     script.read(nc.TARGET_REGISTERS, nc.REGISTER_STATUS)
 
     script.comment("errors: command, target, offset, STATUS write, broadcast read")
-    for command in (0x00, 0x04, 0x81, 0xFF):
+    for command in (0x00, 0x04, 0x81, 0xFF, 0x41, 0x42, 0x43, 0x11, 0x21):
         script.ring(command, nc.TARGET_LOOKUP, 3, rng.getrandbits(128))
     for target in (5, 6, 9, 15):
         script.ring(nc.COMMAND_READ, target, 0, rng.getrandbits(128))

@@ -392,6 +392,15 @@ def drain():
                   exponent=15, base=120)
     case.wait()
 
+    # The end flit follows a one-word row into neurons 0 to 7, which the sweep reads first, so
+    # the sweep must wait for the row's last write.
+    case.mark("end behind row")
+    case.load_row(708, 250, [(case.rng.randint(20, 60), 0 if index == 0 else 1) for index in range(8)], base=0)
+    case.wait()
+    for core in range(8):
+        case.flits([nc.ingress_flit(nc.spike(1 << core, 708, case.rng.randint(40, 90))), nc.end_flit(1 << core)])
+        case.wait()
+
     case.mark("long row")
     case.flits([nc.ingress_flit(nc.spike(0x01, LONG_AXON, 9)), nc.end_flit(0x01)])
     case.flits([nc.ingress_flit(nc.spike(0x80, LONG_AXON + 1, -7)), nc.end_flit(0x80)])
@@ -478,6 +487,16 @@ def ring_case():
     for core in (3, 0, 7, 5):
         for target, offset in ((0, 5), (1, 17), (2, 33), (3, 9), (4, 0), (4, 1), (4, 2)):
             case.read(target, offset, hops=core)
+
+    # words that differ in a single address bit, so that a lost bit reads the other word
+    case.mark("address bits")
+    offsets = [0] + [1 << bit for bit in range(9)]
+    for offset in offsets:
+        for core in range(8):
+            case.write(nc.TARGET_LOOKUP, offset, 0x0101010101010101 * (offset % 251 + 1) ^ core, hops=core)
+    for offset in offsets:
+        for core in range(8):
+            case.read(nc.TARGET_LOOKUP, offset, hops=core)
 
     case.mark("broadcast")
     case.write(nc.TARGET_LOOKUP, 6, 0xA5A5A5A55A5A5A5A, broadcast=True)
@@ -696,9 +715,10 @@ def reset_min():
     # and rst_n alone in the same cycles, with traffic to u_core0 to u_core6 in flight.
     # The access goes to u_core7, which is idle, and writes a negative pre-activation of a
     # neuron of its own, so the neuron may keep either value without changing any sweep.
+    # Positions past byte 32 put the reset under the last data bytes as u_core7 sees them.
     word = 500
     for which in (RESET_CORE | RESET_RING, RESET_CORE):
-        for position in range(0, 34):
+        for position in list(range(0, 34)) + [38, 39, 40, 41, 42]:
             case.mark("reset %d %d" % (which, position))
             case.egress(RANDOM, 45000)
             case.flits(traffic(case, 0x7F, 1, light=True))
@@ -709,7 +729,8 @@ def reset_min():
             if position <= 32:
                 case.reset(which, TRIGGER_RING_BYTE, position, case.rng.randrange(50, 950), hold=probe_flit(case), unknown=range(7))
             else:
-                case.reset(which, TRIGGER_RING_BYTE, 32, 1500, hold=probe_flit(case), unknown=range(7))
+                case.reset(which, TRIGGER_RING_BYTE, 32, 1000 * (position - 32) + 500, hold=probe_flit(case),
+                           unknown=range(7))
             if which & RESET_RING:
                 flags = RING_FIRST | RING_ALT_DATA
             else:

@@ -30,6 +30,7 @@ module front_datapath_tb;
     // lookup
     logic        row_take;
     logic        row_valid;
+    logic        row_single;
     logic [9:0]  row_first;
     logic [6:0]  row_last_word;
     logic [7:0]  row_last_mask;
@@ -44,9 +45,9 @@ module front_datapath_tb;
         .clk (clk), .rst_n_sync (rst_n), .scan_en (1'b0),
         .head_valid (head_valid), .head_end (head_end), .head_axon (head_axon), .head_delta (head_delta),
         .pop (spike_pop), .hold (hold),
-        .row_take (row_take), .row_valid (row_valid), .row_first (row_first), .row_last_word (row_last_word),
-        .row_last_mask (row_last_mask), .row_exponent (row_exponent), .row_base (row_base), .row_delta (row_delta),
-        .busy (lookup_busy),
+        .row_take (row_take), .row_valid (row_valid), .row_single (row_single), .row_first (row_first),
+        .row_last_word (row_last_word), .row_last_mask (row_last_mask), .row_exponent (row_exponent),
+        .row_base (row_base), .row_delta (row_delta), .busy (lookup_busy),
         .access_valid (1'b0), .access_write (1'b0), .access_address (9'd0), .access_write_data (64'd0),
         .access_done (lookup_done), .access_read_data (lookup_rdata)
     );
@@ -66,7 +67,8 @@ module front_datapath_tb;
 
     synapse_fetch u_fetch (
         .clk (clk), .rst_n_sync (rst_n), .scan_en (1'b0), .lq_stall_q (lq_stall_q),
-        .row_valid (row_valid), .row_first (row_first), .row_last_word (row_last_word), .row_last_mask (row_last_mask),
+        .row_valid (row_valid), .row_single (row_single), .row_first (row_first), .row_last_word (row_last_word),
+        .row_last_mask (row_last_mask),
         .row_exponent (row_exponent), .row_base (row_base), .row_delta (row_delta), .row_take (row_take),
         .fd_valid (fd_valid), .fd_word (fd_word), .fd_mask (fd_mask), .fd_first (fd_first), .fd_base (fd_base),
         .fd_exponent (fd_exponent), .fd_delta (fd_delta), .busy (fetch_busy),
@@ -75,20 +77,20 @@ module front_datapath_tb;
     );
 
     // target sums and multiply
-    logic        tg_valid;
-    logic [79:0] tg_target;
-    logic [63:0] tg_weight;
-    logic [7:0]  tg_mask;
-    logic [3:0]  tg_exponent;
-    logic [7:0]  tg_delta;
-    logic        target_busy;
+    logic         tg_valid;
+    logic [79:0]  tg_target;
+    logic [127:0] tg_sum;
+    logic [127:0] tg_carry;
+    logic [7:0]   tg_mask;
+    logic [3:0]   tg_exponent;
+    logic         target_busy;
 
     target_sums u_target (
         .clk (clk), .rst_n_sync (rst_n), .scan_en (1'b0), .lq_stall_q (lq_stall_q),
         .fd_valid (fd_valid), .fd_word (fd_word), .fd_mask (fd_mask), .fd_first (fd_first), .fd_base (fd_base),
         .fd_exponent (fd_exponent), .fd_delta (fd_delta),
-        .tg_valid (tg_valid), .tg_target (tg_target), .tg_weight (tg_weight), .tg_mask (tg_mask),
-        .tg_exponent (tg_exponent), .tg_delta (tg_delta), .busy (target_busy)
+        .tg_valid (tg_valid), .tg_target (tg_target), .tg_sum (tg_sum), .tg_carry (tg_carry), .tg_mask (tg_mask),
+        .tg_exponent (tg_exponent), .busy (target_busy)
     );
 
     logic         mu_valid;
@@ -99,8 +101,8 @@ module front_datapath_tb;
 
     multiply_lanes u_multiply (
         .clk (clk), .rst_n_sync (rst_n), .scan_en (1'b0), .lq_stall_q (lq_stall_q),
-        .tg_valid (tg_valid), .tg_target (tg_target), .tg_weight (tg_weight), .tg_mask (tg_mask),
-        .tg_exponent (tg_exponent), .tg_delta (tg_delta),
+        .tg_valid (tg_valid), .tg_target (tg_target), .tg_sum (tg_sum), .tg_carry (tg_carry), .tg_mask (tg_mask),
+        .tg_exponent (tg_exponent),
         .mu_valid (mu_valid), .mu_lane_valid (mu_lane_valid), .mu_target (mu_target), .mu_value (mu_value),
         .busy (multiply_busy)
     );

@@ -90,7 +90,7 @@ module front_ring_tb;
         .clk (clk), .rst_n_sync (rst_n_sync), .scan_en (1'b0),
         .head_valid (1'b0), .head_end (1'b0), .head_axon (no_axon), .head_delta (8'd0),
         .pop (spike_pop), .hold (hold),
-        .row_take (row_take), .row_valid (row_valid), .row_first (), .row_last_word (),
+        .row_take (row_take), .row_valid (row_valid), .row_single (), .row_first (), .row_last_word (),
         .row_last_mask (), .row_exponent (), .row_base (), .row_delta (),
         .busy (lookup_busy),
         .access_valid (lk_valid), .access_write (lk_write), .access_address (request_offset[8:0]),
@@ -99,7 +99,7 @@ module front_ring_tb;
 
     synapse_fetch u_fetch (
         .clk (clk), .rst_n_sync (rst_n_sync), .scan_en (1'b0), .lq_stall_q (1'b0),
-        .row_valid (1'b0), .row_first (10'd0), .row_last_word (7'd0), .row_last_mask (8'd0),
+        .row_valid (1'b0), .row_single (1'b0), .row_first (10'd0), .row_last_word (7'd0), .row_last_mask (8'd0),
         .row_exponent (4'd0), .row_base (7'd0), .row_delta (8'd0), .row_take (row_take),
         .fd_valid (), .fd_word (), .fd_mask (), .fd_first (), .fd_base (),
         .fd_exponent (), .fd_delta (), .busy (fetch_busy),
