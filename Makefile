@@ -4,13 +4,14 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench mutants mutants-core mutants-top model flow check early pictures signoff clean
+.PHONY: all ci bench mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed signoff signoff-core signoff-top clean
 
 all: flow
 
 include flow/flow.mk
 -include flow/top.mk
 include tools/equivalence.mk
+include flow/dft.mk
 include model/model.mk
 
 # Lock, design and bench at each level
@@ -27,8 +28,8 @@ mutants-core:
 mutants-top:
 	$(SIGNOFF) run signoff/kasai_nc.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/kasai_nc.mutants
 
-# Layout flow at full size, as far as it goes
-flow: place-core place-top
+# Layout flow at full size, to GDS at both levels
+flow: final-core final-top
 
 check: check-core check-top
 
@@ -47,17 +48,52 @@ $(PICTURES)/top_placed.png: $(TOP_RESULTS)/3_placed.def $(TOP_SCRIPTS)/top_pictu
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_HEIGHT=1000 \
 	    openroad -exit -no_splash $(TOP_SCRIPTS)/top_picture.tcl > $(TOP_REPORTS)/3_small_picture.log 2>&1
 
+# Small pictures of each routed level
+pictures-routed: $(PICTURES)/core_routed.png $(PICTURES)/top_routed.png
+
+$(PICTURES)/core_routed.png: $(CORE_RESULTS)/6_final.gds $(CORE_FLOW_DIR)/scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CORE_RESULTS)/6_final.def LAYOUT_PICTURE=$@ PICTURE_HEIGHT=600 \
+	    openroad -exit -no_splash $(CORE_FLOW_DIR)/scripts/picture.tcl > $(CORE_REPORTS)/6_small_picture.log 2>&1
+
+$(PICTURES)/top_routed.png: $(TOP_RESULTS)/6_final.gds $(TOP_SCRIPTS)/top_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_PICTURE=$@ PICTURE_HEIGHT=1000 \
+	    TOP_CORE_LEF=$(TOP_CORE_ROUTED_LEF) openroad -exit -no_splash $(TOP_SCRIPTS)/top_picture.tcl > $(TOP_REPORTS)/6_small_picture.log 2>&1
+
 # Constraints and taps on each level's placed layout
 early: place-core place-top
 	$(SIGNOFF) run signoff/neuron_core.toml --early $(CORE_RESULTS)/3_placed.def
 	$(SIGNOFF) run signoff/kasai_nc.toml --early $(TOP_RESULTS)/3_placed.def
 
+# The routed layouts: legal macros, connected supplies, routed nets without router
+# violations, and slack in both modes at every corner; misses not in signoff/pending fail
+ROUTED_CHECKS := macros,grid,routing,slack
+routed: routed-core routed-top
+
+routed-core: final-core
+	$(SIGNOFF) run signoff/neuron_core.toml --only $(ROUTED_CHECKS) --out build/signoff/neuron_core.routed
+
+routed-top: final-top
+	$(SIGNOFF) run signoff/kasai_nc.toml --only $(ROUTED_CHECKS) --out build/signoff/kasai_nc.routed
+
+# Whole sign-off of each level, core first (outside CI)
+signoff: signoff-core signoff-top
+
+signoff-core: final-core
+	$(SIGNOFF) run signoff/neuron_core.toml
+
+signoff-top: final-top signoff-core
+	$(SIGNOFF) run signoff/kasai_nc.toml
+
 # What CI runs on every landing: benches first, then mutants beside the flow, then the
-# checks and proofs of the placed layouts
+# checks of the layouts, the proofs of the last netlists and the scan shift of the core
+tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swapped figures-core figures-top
+
 ci:
 	$(MAKE) bench
 	$(MAKE) -j 3 mutants-core mutants-top flow
-	$(MAKE) check early equivalence
+	$(MAKE) -j 4 tests-after-flow
 
 clean:
 	rm -rf build/*

@@ -113,3 +113,56 @@ $(CORE_VIEW_FILES) &: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_SDC) $(
 check-core: $(CORE_RESULTS)/3_placed.def
 	LAYOUT_DEF=$< NETLIST=$(CORE_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(CORE_CONFIG) \
 	    openroad -exit -no_splash $(CORE_FLOW_DIR)/check_layout.tcl
+
+# Clock tree, routing and finish
+# These stages read route.mk, which adds their settings to config.mk.
+CORE_ROUTE_CONFIG := $(CORE_FLOW_DIR)/neuron_core/route.mk
+CORE_ORFS_ROUTE := $(CORE_ORFS) DESIGN_CONFIG=$(CORE_ROUTE_CONFIG)
+CORE_CTS_INPUTS := $(CORE_CONFIG) $(CORE_ROUTE_CONFIG) $(CORE_SDC) \
+    $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl tree_prepare.tcl tree_repair.tcl)
+CORE_ROUTE_INPUTS := $(CORE_CONFIG) $(CORE_ROUTE_CONFIG) $(CORE_FLOW_DIR)/scripts/dont_use.tcl
+$(eval $(call content_stamp,cts,$(CORE_CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(CORE_ROUTE_INPUTS)))
+$(eval $(call content_stamp,final,$(CORE_CONFIG) $(CORE_ROUTE_CONFIG)))
+
+.PHONY: cts-core grt-core route-core final-core views-routed-core
+
+# The flow's tree stage reads 3_place.odb, so the repaired placement takes its place.
+cts-core: $(CORE_RESULTS)/4_cts.odb
+
+$(CORE_RESULTS)/4_cts.odb: $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_STAMPS)/cts.sha
+	cp $(CORE_RESULTS)/3_6_place_repair_timing.odb $(CORE_RESULTS)/3_place.odb
+	$(CORE_ORFS_ROUTE) do-cts
+
+# Global routing, with its repairs and antenna repair, comes apart from detailed routing,
+# so that its overflow and timing can be judged first.
+grt-core: $(CORE_RESULTS)/5_1_grt.odb
+
+$(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sha
+	$(CORE_ORFS_ROUTE) do-5_1_grt
+
+route-core: $(CORE_RESULTS)/5_route.odb
+
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
+	$(CORE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final report with the DEF and netlist, and the GDS merged by KLayout
+final-core: $(CORE_RESULTS)/6_final.gds
+
+$(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb $(CORE_STAMPS)/final.sha
+	$(CORE_ORFS_ROUTE) do-finish
+	$(CORE_ORFS_ROUTE) do-gds
+
+# Views of the routed core for the top's clock tree, routing and finish, one session a corner
+CORE_ROUTED_VIEWS := $(CORE_BUILD)/views
+CORE_ROUTED_VIEW_FILES := $(CORE_ROUTED_VIEWS)/neuron_core.lef \
+    $(foreach corner,$(CORE_VIEW_CORNERS),$(CORE_ROUTED_VIEWS)/neuron_core_$(corner).lib)
+
+views-routed-core: $(CORE_ROUTED_VIEW_FILES)
+
+$(CORE_ROUTED_VIEW_FILES) &: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW_DIR)/scripts/routed_views.tcl
+	mkdir -p $(CORE_ROUTED_VIEWS)
+	for corner in $(CORE_VIEW_CORNERS); do \
+	    RESULTS_DIR=$(CORE_RESULTS) VIEWS_DIR=$(CORE_ROUTED_VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(CORE_SDC) \
+	    $(call pnr_script,$(CORE_FLOW_DIR)/scripts/routed_views.tcl) > $(CORE_REPORTS)/6_views_$$corner.log 2>&1 || exit 1; \
+	done

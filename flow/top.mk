@@ -11,7 +11,7 @@ endif
 
 TOP_BUILD ?= $(TOP_REPO_DIR)/build/flow_top
 TOP_RTL ?= $(sort $(wildcard $(TOP_REPO_DIR)/rtl/top/*.v)) $(sort $(wildcard $(TOP_REPO_DIR)/rtl/common/*.v))
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_CONFIG := $(TOP_FLOW_DIR)/kasai_nc/config.mk
 TOP_SDC := $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/kasai_nc/base
@@ -24,6 +24,12 @@ TOP_SYNTH_SCRIPT := $(TOOLS_DIR)/synth_kasai_nc.tcl
 CORE_VIEWS ?= $(CORE_RESULTS)
 export TOP_CORE_LEF := $(CORE_VIEWS)/neuron_core.lef
 export TOP_CORE_LIB_SLOW := $(CORE_VIEWS)/neuron_core_SS.lib
+
+# Views and layout of the routed core, for the clock tree, routing and finish
+export TOP_CORE_ROUTED_LEF := $(CORE_ROUTED_VIEWS)/neuron_core.lef
+export TOP_CORE_ROUTED_LIB_SLOW := $(CORE_ROUTED_VIEWS)/neuron_core_SS.lib
+export TOP_CORE_ROUTED_LIB_FAST := $(CORE_ROUTED_VIEWS)/neuron_core_FF.lib
+export TOP_CORE_GDS := $(CORE_RESULTS)/6_final.gds
 
 # Synthesis settings
 TOP_SYNTH_ENV := \
@@ -107,3 +113,45 @@ $(TOP_RESULTS)/3_placed.png: $(TOP_RESULTS)/3_placed.def $(TOP_SCRIPTS)/top_pict
 check-top: $(TOP_RESULTS)/3_placed.def
 	LAYOUT_DEF=$< NETLIST=$(TOP_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(TOP_CONFIG) \
 	    openroad -exit -no_splash $(TOP_FLOW_DIR)/check_top_layout.tcl
+
+# Clock tree, routing and finish
+# These stages read route.mk, which adds their settings to config.mk and takes the routed core.
+TOP_ROUTE_CONFIG := $(TOP_FLOW_DIR)/kasai_nc/route.mk
+TOP_ORFS_ROUTE := $(TOP_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
+TOP_ROUTED_CORE := $(TOP_CORE_ROUTED_LEF) $(TOP_CORE_ROUTED_LIB_SLOW) $(TOP_CORE_ROUTED_LIB_FAST)
+TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(TOP_ROUTED_CORE) \
+    $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl tree_prepare.tcl tree_repair.tcl)
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl \
+    $(TOOLS_DIR)/quiet_nets.tcl $(TOOLS_DIR)/routed_repair.tcl
+$(eval $(call top_content_stamp,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_content_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_content_stamp,final,$(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/top_supply_rc.tcl $(TOP_CORE_GDS)))
+
+# The routed core's views come from its own stages.
+$(TOP_STAMPS)/cts.sha: $(TOP_ROUTED_CORE)
+$(TOP_STAMPS)/final.sha: $(TOP_CORE_GDS)
+
+.PHONY: cts-top grt-top route-top final-top
+
+# The flow's tree stage reads 3_place.odb, so the repaired placement takes its place.
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_STAMPS)/cts.sha
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS_ROUTE) do-cts
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
+	$(TOP_ORFS_ROUTE) do-5_1_grt
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(TOP_ORFS_ROUTE) do-finish
+	$(TOP_ORFS_ROUTE) do-gds

@@ -39,9 +39,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "neuron_core"
-lef = "build/flow/neuron_core/results/asap7/neuron_core/base/neuron_core.lef"
+lef = "build/flow/neuron_core/views/neuron_core.lef"
 gds = "build/flow/neuron_core/results/asap7/neuron_core/base/6_final.gds"
-lib = { slow = "build/flow/neuron_core/results/asap7/neuron_core/base/neuron_core_SS.lib", typical = "build/flow/neuron_core/results/asap7/neuron_core/base/neuron_core_TT.lib", fast = "build/flow/neuron_core/results/asap7/neuron_core/base/neuron_core_FF.lib" }
+lib = { slow = "build/flow/neuron_core/views/neuron_core_SS.lib", typical = "build/flow/neuron_core/views/neuron_core_TT.lib", fast = "build/flow/neuron_core/views/neuron_core_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

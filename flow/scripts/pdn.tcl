@@ -14,7 +14,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Memories
-# Their supply runs on M4 inside the macro; the M5 straps cross them and drop vias onto it.
+# Their supply runs on M4 inside the macro. The core's M5 straps cross them and drop vias onto
+# it; straps of the macro grid's own would end at its halo, apart from the rest of the grid.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -24,5 +25,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
