@@ -4,8 +4,8 @@ EQUIV_TOOLS := $(TOOLS_DIR)/eqcheck
 EQUIV_BUILD := $(CORE_REPO_DIR)/build/eqcheck
 
 # Last netlist of each level
-CORE_EQUIV_NETLIST ?= $(CORE_RESULTS)/3_placed.v
-TOP_EQUIV_NETLIST ?= $(TOP_RESULTS)/3_placed.v
+CORE_EQUIV_NETLIST ?= $(CORE_RESULTS)/6_final.v
+TOP_EQUIV_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 # Libraries, in the order synthesis reads them
 EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \

@@ -1,0 +1,14 @@
+# Hook after detailed routing of the top: timing repair on extracted wires
+#
+# Global routing leaves the spine's long hops and the port paths a few tens of picoseconds
+# short at one corner or the other. laypnr's repair_routed_timing repairs setup and hold on
+# extracted wires, routes what it changed, extracts again and undoes rounds that lose.
+
+# The port paths of the first station leave little room between setup and hold, and a
+# repair that aims at both margins at once stalls. Setup is repaired with its margin first,
+# then hold is given more in a second call that keeps a smaller setup margin.
+set extraction [list -ext_model_file $::env(ROUTED_RCX_RULES)]
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 \
+    -rounds 6 -more_rounds -all_gains -extract_args $extraction
+repair_routed_timing -setup_margin $::env(ROUTED_KEPT_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -rounds 3 -all_gains -extract_args $extraction
