@@ -4,3 +4,5 @@ top-p1,2026-12-23,da58829,kasai_nc,placed on a stand-in core view (ideal clocks)
 top-p2,2026-12-23,76317be,kasai_nc,placed on core-p1's views (ideal clocks),28.6,0,29.6,not measured,not routed,254364 (die 230.904 x 1101.600),first_placement.rst
 core-p2,2026-12-23,cb9e477,neuron_core,placed (ideal clocks),21.8,0,20.3,49 (global route probe),not routed,26298 (die 100.000 x 262.980),core_floorplan.rst
 top-p3,2026-12-23,cb9e477,kasai_nc,placed on core-p2's views (ideal clocks),32.7,0,12.3,not measured,not routed,254364 (die 230.904 x 1101.600),first_placement.rst
+core-r1,2026-12-23,c555445,neuron_core,GDS,15.8,0,9.4,0 (46 to 57 gcell edges one track over derated capacity),0,26298 (die 100.000 x 262.980),routed.rst
+top-r1,2026-12-23,c555445,kasai_nc,GDS on core-r1's routed views,5.2,0,1.4,0 (82 to 186 gcell edges one track over derated capacity),0,254364 (die 230.904 x 1101.600),routed.rst
