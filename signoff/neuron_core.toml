@@ -81,3 +81,37 @@ reason = "each needs a core answer still missing at the first data byte or when 
 module = "core_control"
 text = ["if (!request_seen) begin", "if (abandon_q || !request_seen) begin"]
 reason = "the request falls during an access only when a ring reset drops it, and it stays high for at least one ring_clk period of 10 ns, longer than the longest access of about 10 clk cycles; at the faster ring clocks of some bench runs a ring reset in one exact cycle could reach these lines, and no case does"
+
+[[allow]]
+what = "constant_output"
+names = ["event_out_data[18]", "event_out_data[19]", "event_out_data[20]", "event_out_data[40]", "event_out_data[41]", "event_out_data[42]", "event_out_data[44]", "event_out_data[45]", "event_out_data[46]", "event_out_data[47]", "event_out_data[48]", "event_out_data[49]", "event_out_data[50]", "event_out_data[51]", "event_out_data[52]", "event_out_data[53]", "event_out_data[54]", "event_out_data[55]", "event_out_data[56]", "event_out_data[57]", "event_out_data[58]", "event_out_data[59]", "event_out_data[60]", "event_out_data[61]", "event_out_data[62]"]
+reason = "the source-core field of each egress slot is driven 0 by the core and filled in by its station, and bits 62:44 are reserved and driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["event_in_data[18]", "event_in_data[19]", "event_in_data[20]", "event_in_data[21]", "event_in_data[22]", "event_in_data[23]", "event_in_data[24]", "event_in_data[25]", "event_in_data[45]", "event_in_data[46]", "event_in_data[47]", "event_in_data[48]", "event_in_data[49]", "event_in_data[50]", "event_in_data[51]", "event_in_data[52]", "event_in_data[54]", "event_in_data[55]", "event_in_data[56]", "event_in_data[57]", "event_in_data[58]", "event_in_data[59]", "event_in_data[60]", "event_in_data[61]", "event_in_data[62]"]
+reason = "the core ignores the mask field of each ingress slot, since the spine has already delivered by mask, and bits 62:54 are reserved"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "core-clock reset, asserted asynchronously and released by the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q", "u_ring_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "ring-clock reset, asserted asynchronously and released by the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_control.ring_acknowledge", "u_rst_sync.stage4_q"]
+reason = "the four-phase request and acknowledge between the ring node and the core clock domain, and the core's reset state into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_target", "u_ring_node.request_command", "u_ring_node.request_offset", "u_ring_node.request_write_data", "u_control.ring_read_data", "u_control.ring_result"]
+reason = "held from before the request rises until the acknowledge is seen, and the read data and result from before the acknowledge rises until the next request"
