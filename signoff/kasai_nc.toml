@@ -63,3 +63,38 @@ reason = "each needs a core answer still missing at the first data byte or when 
 module = "core_control"
 text = ["if (!request_seen) begin", "if (abandon_q || !request_seen) begin"]
 reason = "the request falls during an access only when a ring reset drops it, and it stays high for at least one ring_clk period of 10 ns, longer than the longest access of about 10 clk cycles; at the faster ring clocks of some bench runs a ring reset in one exact cycle could reach these lines, and no case does"
+
+[power]
+workload = "+test=workload +ring_ns=10"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "core-clock reset of the top, asserted asynchronously and released by the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q", "u_ring_rst_sync.stage2_q"]
+modes = ["func"]
+reason = "ring-clock reset of the top, asserted asynchronously and released by the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core*.rst_n", "u_core*.ring_rst_n"]
+modes = ["func"]
+reason = "each core synchronizes its own resets in each of its clock domains; those synchronizers are checked by the core's own run"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional operation, so no flop captures a scan input; shift mode times them against the clocks"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core*.event_out_data[18]", "u_core*.event_out_data[19]", "u_core*.event_out_data[20]", "u_core*.event_out_data[40]", "u_core*.event_out_data[41]", "u_core*.event_out_data[42]", "u_core*.event_out_data[44]", "u_core*.event_out_data[45]", "u_core*.event_out_data[46]", "u_core*.event_out_data[47]", "u_core*.event_out_data[48]", "u_core*.event_out_data[49]", "u_core*.event_out_data[50]", "u_core*.event_out_data[51]", "u_core*.event_out_data[52]", "u_core*.event_out_data[53]", "u_core*.event_out_data[54]", "u_core*.event_out_data[55]", "u_core*.event_out_data[56]", "u_core*.event_out_data[57]", "u_core*.event_out_data[58]", "u_core*.event_out_data[59]", "u_core*.event_out_data[60]", "u_core*.event_out_data[61]", "u_core*.event_out_data[62]"]
+reason = "the cores drive their source-core field and reserved egress bits to a constant 0, so their views give these pins no clock"

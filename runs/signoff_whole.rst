@@ -1,0 +1,45 @@
+Whole sign-off runs
+===================
+
+neuron_core, run neuron_core.whole
+----------------------------------
+
+The first whole ``signoff run`` of the core, on commit c555445's layout (the
+routed layout of core-r1), took 27 minutes with ``-j 4``.
+
+::
+
+    SIGNOFF FAIL neuron_core (not signed off): 24 passed; failed: gatesim,
+    structure, crossings, ir, record; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, placement,
+macros, grid, routing, power (134.5 mW), drc, lvs, corners, parasitics, slack
+(setup +15.8 ps, hold +9.4 ps), clocks, electrical, sdc, constrained,
+exceptions and goals (dense 1.0 and random 0.75 updates a cycle a lane,
+against 1.0 and 0.625). ``lvs`` notes that ASAP7 has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins and no device was extracted.
+
+Failed, with cause and what followed:
+
+* structure: 25 constant outputs (the source-core field and the reserved
+  egress bits) and 25 unread inputs (the mask field and the reserved ingress
+  bits) were not listed. They are now allowed with their reasons, and
+  ``--only structure,crossings`` then passed structure.
+* crossings: 1,654 unlisted crossings. After the handshake's request,
+  acknowledge and core-reset state were listed as synchronizers and its held
+  fields as qualified data, 377 remain, all from ``rst_n`` through the
+  consensus term that synthesis keeps in the reset synchronizer's
+  ``test_mode`` bypass mux. Open; the bypass needs another form.
+* ir: 1.059% on VDD and 0.998% on VSS against 0.75%, worst at bank 4's
+  register file. Open.
+* gatesim: 16 of 18 items failed from the all-ones start only: the bench
+  scored an end flit in cycle 2, before the reset had acted. The bench now
+  scores transfers only after the first reset; gatesim was not run again.
+* record: ``runs/signoff.csv`` had no row for the core.
+
+kasai_nc
+--------
+
+The first whole run of the top was started on the same commit's layout; its
+result is in the table of runs once it has finished.
