@@ -60,9 +60,14 @@ Open:
 
 * The top's clock tree leaves 43.9 ps of skew at the port registers against
   the 34 ps allowed (sign-off `clocks` at kasai_nc).
-* No whole sign-off run has passed yet: DRC, LVS, power, IR drop, gate-level
-  simulation, crossings, structure and the `levels` check are listed in
-  signoff/pending with what was seen.
+* No whole sign-off run has passed yet ([runs/signoff_whole.rst](runs/signoff_whole.rst)).
+  The core passed 24 checks, DRC and LVS among them, and misses IR drop
+  (1.06% against 0.75%) and crossings. The top misses crossings, port skew,
+  LVS (8 shorts in its GDS, cause not yet found) and `levels`, and its power
+  and IR drop are to be run again. Every miss is in signoff/pending.
+* The raw resets reach registers through a consensus term that synthesis
+  keeps in the reset synchronizers' `test_mode` bypass; `test_mode = 0` cuts
+  it logically, not structurally, so the bypass needs another form.
 * Flat timing across both levels, the latency cycle counts on the flat routed
   netlist, skew and insertion at the port registers across levels, and the
   bus plan with flat slack per segment are not yet measured.
