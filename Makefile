@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/top.mk
 include tools/equivalence.mk
 include flow/dft.mk
+include flow/flat.mk
 include model/model.mk
 
 # Lock, design and bench at each level
