@@ -6,3 +6,4 @@ core-p2,2026-12-23,cb9e477,neuron_core,placed (ideal clocks),21.8,0,20.3,49 (glo
 top-p3,2026-12-23,cb9e477,kasai_nc,placed on core-p2's views (ideal clocks),32.7,0,12.3,not measured,not routed,254364 (die 230.904 x 1101.600),first_placement.rst
 core-r1,2026-12-23,c555445,neuron_core,GDS,15.8,0,9.4,0 (46 to 57 gcell edges one track over derated capacity),0,26298 (die 100.000 x 262.980),routed.rst
 top-r1,2026-12-23,c555445,kasai_nc,GDS on core-r1's routed views,5.2,0,1.4,0 (82 to 186 gcell edges one track over derated capacity),0,254364 (die 230.904 x 1101.600),routed.rst
+flat-r1,2026-12-23,07d8e46,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),-14.9,-234.7,8.2,not applicable,not applicable,254364 (die 230.904 x 1101.600),../doc/bus_plan.rst

@@ -38,8 +38,26 @@ Failed, with cause and what followed:
   scores transfers only after the first reset; gatesim was not run again.
 * record: ``runs/signoff.csv`` had no row for the core.
 
-kasai_nc
---------
+kasai_nc, run kasai_nc.whole
+----------------------------
 
-The first whole run of the top was started on the same commit's layout; its
-result is in the table of runs once it has finished.
+The first whole run of the top, on the layout of top-r1 (commit c555445),
+with ``-j 6``. At the time of this record its DRC had not finished; every
+other check had:
+
+* passed: lock, design, bench, coverage, mutants, gatesim (18 of 18, from
+  random and all-ones starts), size, structure, equiv, rtl, placement,
+  macros, grid, routing, parasitics, electrical, slack (setup +5.2 ps, hold
+  +1.4 ps), corners, constrained, exceptions and sdc;
+* clocks: port skew 43.9 ps at SS against 34 ps, ``u_station0`` clocked about
+  31 ps after the mean;
+* crossings: the top's own reset synchronizers, the cores' reset pins, the
+  scan inputs in ``func`` and the cores' constant egress bits were unlisted.
+  They are listed now; 700 paths remain through the reset bypass's consensus
+  term, as in the core;
+* lvs: 8 shorts in the top's GDS, each joining four nets; the cause is not
+  yet found;
+* power and ir: the workload ran ``ring_clk`` at 2.5 ns, which the ``func``
+  mode does not sign off; the configuration now runs it at 10 ns, not run
+  again since;
+* levels: the core's whole run is not PASS.
