@@ -42,8 +42,15 @@ kasai_nc, run kasai_nc.whole
 ----------------------------
 
 The first whole run of the top, on the layout of top-r1 (commit c555445),
-with ``-j 6``. At the time of this record its DRC had not finished; every
-other check had:
+with ``-j 6``, took about 60 minutes, most of it DRC::
+
+    SIGNOFF FAIL kasai_nc (not signed off): 23 passed; failed: crossings,
+    power, ir, lvs, clocks, levels, record; not applicable: frozen, antenna,
+    rebuilt, faults
+
+DRC passed (the deck ran on 533 of the die's 2,664 windows, and the markers
+of the 17 rules that stock blocks break too are not judged), as did goals
+(latencies of 5 and 4 cycles against 6). The rest:
 
 * passed: lock, design, bench, coverage, mutants, gatesim (18 of 18, from
   random and all-ones starts), size, structure, equiv, rtl, placement,
@@ -61,3 +68,4 @@ other check had:
   mode does not sign off; the configuration now runs it at 10 ns, not run
   again since;
 * levels: the core's whole run is not PASS.
+* record: ``runs/signoff.csv`` has no row for the top yet.

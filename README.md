@@ -61,7 +61,7 @@ Open:
 * The top's clock tree leaves 43.9 ps of skew at the port registers against
   the 34 ps allowed (sign-off `clocks` at kasai_nc).
 * No whole sign-off run has passed yet ([runs/signoff_whole.rst](runs/signoff_whole.rst)).
-  The core passed 24 checks, DRC and LVS among them, and misses IR drop
+  The core passed 24 checks and the top 23, DRC among them; the core misses IR drop
   (1.06% against 0.75%) and crossings. The top misses crossings, port skew,
   LVS (8 shorts in its GDS, cause not yet found) and `levels`, and its power
   and IR drop are to be run again. Every miss is in signoff/pending.
