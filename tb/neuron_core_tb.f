@@ -21,6 +21,7 @@ rtl/core/synapse_fetch.v
 rtl/core/synapse_ram.v
 rtl/core/target_sums.v
 tb/models/ICGx1_ASAP7_75t_R.v
+tb/models/AO21x1_ASAP7_75t_R.v
 tb/models/fakeram7_128x64.v
 tb/models/fakeram_256x128.v
 tb/models/fakeram_256x64.v

@@ -33,6 +33,18 @@ module reset_sync (
         stage4_q <= stage3_q;
     end
 
-    assign rst_n = test_mode ? arst_n : stage4_q;
+    // Bypass as a fixed cell: synthesis otherwise adds the term
+    // arst_n & stage4_q to the mux, and the raw reset then reaches every
+    // register past the synchronizer whatever test_mode holds.
+    wire run_rst_n;
+
+    assign run_rst_n = stage4_q & ~test_mode;
+
+    AO21x1_ASAP7_75t_R u_bypass (
+        .A1 (arst_n),
+        .A2 (test_mode),
+        .B  (run_rst_n),
+        .Y  (rst_n)
+    );
 
 endmodule

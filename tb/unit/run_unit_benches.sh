@@ -9,7 +9,7 @@ mkdir -p "$build"
 # the cluster bench replaces neuron_core with its stand-in
 files_for() {
     case "$1" in
-        top_tb) echo rtl/common/*.v rtl/top/*.v tb/models/ICGx1_ASAP7_75t_R.v tb/unit/top_bench_pkg.sv tb/unit/top_core_standin.sv tb/unit/top_tb.sv ;;
+        top_tb) echo rtl/common/*.v rtl/top/*.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/AO21x1_ASAP7_75t_R.v tb/unit/top_bench_pkg.sv tb/unit/top_core_standin.sv tb/unit/top_tb.sv ;;
         *) echo rtl/common/*.v rtl/core/*.v tb/models/*.v "tb/unit/$1.sv" ;;
     esac
 }
