@@ -15,10 +15,10 @@ include flow/dft.mk
 include flow/flat.mk
 include model/model.mk
 
-# Lock, design and bench at each level
+# Lock, design, bench and coverage at each level (coverage since RTL freeze)
 bench:
-	$(SIGNOFF) run signoff/neuron_core.toml --only lock,design,bench --out build/signoff/neuron_core.bench
-	$(SIGNOFF) run signoff/kasai_nc.toml --only lock,design,bench --out build/signoff/kasai_nc.bench
+	$(SIGNOFF) run signoff/neuron_core.toml --only lock,design,bench,coverage --out build/signoff/neuron_core.bench
+	$(SIGNOFF) run signoff/kasai_nc.toml --only lock,design,bench,coverage --out build/signoff/kasai_nc.bench
 
 # Mutants at each level
 mutants: mutants-core mutants-top

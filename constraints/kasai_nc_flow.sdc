@@ -89,9 +89,6 @@ set_max_delay 9520 -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# With test_mode low the raw ring reset never reaches the ring outputs, but the bypass in the
-# synchronizer maps to a mux with a consensus term, whose arc case analysis cannot cut.
-set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out_frame]
 
 # Ring and core clock crossing
 # Data cross under a request and acknowledge handshake and are held until acknowledged,

@@ -80,9 +80,3 @@ set_false_path -setup -to [get_ports [concat $core_scan_out $ring_scan_out]]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# The raw resets reach the reset-gated handshake outputs only through the synchronizers' test
-# bypass, which synthesis maps to (~test_mode | arst_n) & (test_mode | sync) & (arst_n | sync).
-# With test_mode low that is the synchronized reset alone, so the raw reset cannot change these
-# outputs, but case analysis cannot cut the arc of the consensus term. Shift mode, where the
-# bypass is real, bounds the same paths.
-set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [get_ports {ingress_ready egress_valid ring_out_frame}]

@@ -65,9 +65,8 @@ set_max_delay 9520 -from [get_ports {scan_en test_mode}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# The resets reach the ready and valid outputs through the synchronizers' bypass mux, which
-# passes them only in shift mode; in functional mode only its consensus term remains. The
-# functional bound of one core clock period inside the core is the tighter one.
+# The resets reach the ready and valid outputs through the synchronizers' test_mode bypass,
+# which the flow leaves free. One core clock period inside the core bounds that path.
 set_max_delay 1088 -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 
 # Ring and core clock crossing

@@ -62,10 +62,6 @@ set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[1]]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# The resets reach the ready and valid outputs only through the consensus term of the
-# synchronizers' bypass mux, which cannot change them while test_mode is low. The path
-# keeps a bound of one core clock period inside the core.
-set_max_delay 1088 -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 
 # Ring and core clock crossing
 # Data cross under a request and acknowledge handshake and are held until acknowledged,

@@ -550,7 +550,11 @@ follow register it again, so that the output asserts and releases on the
 domain's clock. Only that output resets registers, opens the clock gates and
 holds the ready signals low, so no asynchronous edge reaches a data pin, a
 clock-gate enable, a memory control or a ready output. ``test_mode`` passes the
-raw reset through the synchronizer so that the tester controls it.
+raw reset through the synchronizer so that the tester controls it. That bypass
+is a single AND-OR cell of the kit (``AO21x1``) inside the synchronizer
+wrapper. Written as a mux, it was mapped with the term ``arst_n & stage4_q``,
+through which the raw reset reached every register past the synchronizer even
+with ``test_mode`` low.
 
 At the top, the core-clock reset climbs the spine one station a cycle.
 ``u_station0`` takes the synchronizer's output, and each station above

@@ -30,6 +30,13 @@ puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell
 close $copy
 read_sdc $views_sdc
 
+# Functional view
+# The view is written with test_mode low, where the raw resets reach no output. Without the
+# case it keeps arcs from rst_n to the handshake outputs, and the top sees the raw reset reach
+# its stations' registers. In shift mode the tester holds the resets static, so the top loses
+# no path that switches there.
+set_case_analysis 0 [get_ports test_mode]
+
 # The tree is built, so the view carries its insertion delay at the clock pins.
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
