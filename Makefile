@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed signoff signoff-core signoff-top clean
+.PHONY: all ci bench bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed signoff signoff-core signoff-top clean
 
 all: flow
 
@@ -77,6 +77,11 @@ routed-core: final-core
 
 routed-top: final-top
 	$(SIGNOFF) run signoff/kasai_nc.toml --only $(ROUTED_CHECKS) --out build/signoff/kasai_nc.routed
+
+# Feed points of the top's IR analysis, from the M9 straps of the routed top; the file is
+# committed, so that sign-off reads it without a layout run
+bump-sources: final-top
+	python3 flow/bump_sources.py $(TOP_RESULTS)/6_final.def signoff/kasai_nc.bumps.toml
 
 # Whole sign-off of each level, core first (outside CI)
 signoff: signoff-core signoff-top

@@ -844,6 +844,21 @@ rail, which puts about 90 bumps of each rail over the planned strip and about
 straps, not as a single point, because the bump spreads its current over that
 area. The drop is checked by sign-off at both levels.
 
+The feed points are written by ``flow/bump_sources.py`` (``make
+bump-sources``) into ``signoff/kasai_nc.bumps.toml`` from the routed top's M9
+straps. Each rail has a bump every 50 um in both directions, the two arrays
+are staggered by 25 um, each pad is taken as a 16 um square, and a pad feeds
+every strap of its rail that it covers at points 2 um apart. Over the 230.9 x
+1108.4 um strip that gives 88 bumps of each rail. The core is fed over its M5
+supply pins, which is where the top's grid delivers its current.
+
+Sign-off adds the table's macro power to the power that the macros' own
+Liberty gives. That Liberty charges each clock pin about 1.3 pJ an edge, which
+is about 4 mW at 1.47 GHz whatever the macro's size, so the macros of a core
+draw about 122 mW in sign-off's figure against the table's 29.5 mW. The IR
+figures of both levels therefore rest on about four times the macro power of
+the estimates above.
+
 The grid has M1 and M2 rails and M5 straps where the top has cells, M6 straps
 over the strip with vias onto the cores' M5 straps, 0.544 um M7 straps, and M8
 and M9 straps 1.6 um wide at a pitch of 12.5 um. M9 carries the supply pins.

@@ -1,4 +1,4 @@
-include = "signoff/kasai_nc.limits.toml"
+include = ["signoff/kasai_nc.limits.toml", "signoff/kasai_nc.bumps.toml"]
 design = "designs/kasai_nc.json"
 
 [files]
