@@ -7,3 +7,4 @@ top-p3,2026-12-23,cb9e477,kasai_nc,placed on core-p2's views (ideal clocks),32.7
 core-r1,2026-12-23,c555445,neuron_core,GDS,15.8,0,9.4,0 (46 to 57 gcell edges one track over derated capacity),0,26298 (die 100.000 x 262.980),routed.rst
 top-r1,2026-12-23,c555445,kasai_nc,GDS on core-r1's routed views,5.2,0,1.4,0 (82 to 186 gcell edges one track over derated capacity),0,254364 (die 230.904 x 1101.600),routed.rst
 flat-r1,2026-12-23,07d8e46,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),-14.9,-234.7,8.2,not applicable,not applicable,254364 (die 230.904 x 1101.600),../doc/bus_plan.rst
+core-r2,2026-12-23,140588c,neuron_core,GDS,18.9,0,9.2,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst

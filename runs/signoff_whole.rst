@@ -38,6 +38,33 @@ Failed, with cause and what followed:
   scores transfers only after the first reset; gatesim was not run again.
 * record: ``runs/signoff.csv`` had no row for the core.
 
+neuron_core, run neuron_core.whole2
+-----------------------------------
+
+The second whole run of the core, on the layout of commit 140588c (run
+core-r2: the reset synchronizer's bypass as a fixed cell, the functional
+views written with ``test_mode`` low), took 26 minutes with ``-j 4``::
+
+    SIGNOFF FAIL neuron_core (not signed off): 26 passed; failed: gatesim,
+    record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+======================  ==========================  ==========================
+Check                   neuron_core.whole           neuron_core.whole2
+======================  ==========================  ==========================
+crossings               377 unlisted, from rst_n    pass
+structure               25 + 25 unlisted bits       pass
+gatesim                 16 of 18 fail from ones     18 of 18 runs pass from every start
+ir                      1.059% VDD, 0.998% VSS      unchanged (grid unchanged)
+slack, setup / hold     +15.8 / +9.4 ps             +18.9 / +9.2 ps
+power                   134.5 mW                    134.0 mW
+coverage                pass                        794 of 794 lines, 327 of 327 branches
+mutants                 28 of 30, 19 of 20          28 of 30, 19 of 20
+======================  ==========================  ==========================
+
+gatesim's only failing item is the pending row that it made stale, which is
+removed. ``record`` fails because the figures were not written with
+``--record``; the run that closes the IR drop will write them.
+
 kasai_nc, run kasai_nc.whole
 ----------------------------
 
