@@ -8,9 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap pitch and offset
 # The register-file banks draw the densest current, and it reaches their M4 supply pins only
 # through the vias of the straps that cross them, so a strap pair stands over the middle of
-# every bank. The two bank columns are 30.24 um apart, twelve pitches of 2.52 um; the offset
-# puts a pair's middle on the west column. At 5.4 um the banks and the cells beside them
-# dropped about 1% at sign-off.
+# every bank. The two bank columns are 30.24 um apart, twelve pitches of 2.52 um, and the
+# offset puts a pair's middle on the west column. At 5.4 um the banks dropped about 1% at
+# sign-off and the cells beside them up to 0.77%.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
