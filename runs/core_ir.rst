@@ -102,8 +102,10 @@ Unchecked and open
 
 The straps take more of M5, and the M2 to M5 via stacks take more of M3. The
 global router's final congestion count rose from 329 to 916 gcell edges,
-mostly around the synapse pin channel near (27, 163) um. Detailed routing
-still ended with no violations. Setup lost about 4 ps at SS.
+mostly around the synapse pin channel near (28, 166) um. The tightest
+area there went from 119% to 128% of what detailed routing can fill, and the
+share of the die above 100% from 2.5% to 3.2%. Detailed routing still ended
+with no violations. Setup lost about 4 ps at SS.
 
 The top has not been rebuilt on the new core. Its routing, timing and drop
 with the new core views are therefore unchecked. On the core we also ran
