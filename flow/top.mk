@@ -79,10 +79,12 @@ $(TOP_STAMPS)/synth.sha: $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW)
 .PHONY: FORCE_TOP_STAMP synth-top floorplan-top place-top check-top
 
 # Synthesis
-# The top has a script of its own, which reads the cores' views as a library cell.
+# The top has a script of its own, which reads the cores' views as a library cell. The
+# setting is private because make would otherwise hand it down to the core's synthesis,
+# which is a prerequisite when the core is built from scratch.
 synth-top: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_synth.odb: SYNTH_SCRIPT_FILE := $(TOP_SYNTH_SCRIPT)
+$(TOP_RESULTS)/1_synth.odb: private SYNTH_SCRIPT_FILE := $(TOP_SYNTH_SCRIPT)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS)
 	$(TOP_SYNTH_ENV) $(call synthesize,$(TOP_REPORTS))
