@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include flow/dft.mk
 include flow/flat.mk
+include flow/latency.mk
 include model/model.mk
 
 # Lock, design, bench and coverage at each level (coverage since RTL freeze)
@@ -93,8 +94,9 @@ signoff-top: final-top signoff-core
 	$(SIGNOFF) run signoff/kasai_nc.toml
 
 # What CI runs on every landing: benches first, then mutants beside the flow, then the
-# checks of the layouts, the proofs of the last netlists and the scan shift of the core
-tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swapped figures-core figures-top
+# checks of the layouts, the proofs of the last netlists, the scan shift of the core and the
+# latency counts on the flat routed netlist
+tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swapped figures-core figures-top flat-latency
 
 ci:
 	$(MAKE) bench
