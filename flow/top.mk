@@ -122,7 +122,7 @@ TOP_ROUTE_CONFIG := $(TOP_FLOW_DIR)/kasai_nc/route.mk
 TOP_ORFS_ROUTE := $(TOP_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
 TOP_ROUTED_CORE := $(TOP_CORE_ROUTED_LEF) $(TOP_CORE_ROUTED_LIB_SLOW) $(TOP_CORE_ROUTED_LIB_FAST)
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(TOP_ROUTED_CORE) \
-    $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl tree_prepare.tcl tree_repair.tcl)
+    $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl top_geometry.tcl tree_prepare.tcl spine_trunk.tcl tree_repair.tcl)
 TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl \
     $(TOOLS_DIR)/quiet_nets.tcl $(TOOLS_DIR)/routed_repair.tcl
 $(eval $(call top_content_stamp,cts,$(TOP_CTS_INPUTS)))

@@ -31,7 +31,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
     -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/scripts/spine_trunk.tcl
+export TRUNK_STATION_LAG = 12
 export TREE_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
 
 # Routing
