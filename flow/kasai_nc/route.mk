@@ -31,6 +31,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
     -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The builder's own trunk is replaced by one up the spine after the tree is built. u_station0
+# is set this many picoseconds after the mean at the slow corner, to give the ingress paths some
+# setup (estimates; after routing it has landed up to 20 ps away).
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/scripts/spine_trunk.tcl
 export TRUNK_STATION_LAG = 12
 export TREE_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
