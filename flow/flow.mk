@@ -48,7 +48,7 @@ CORE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 CORE_SYNTH_INPUTS := $(CORE_RTL) $(CORE_SDC) $(SYNTH_SCRIPT_FILE) $(TOOLS_DIR)/tools.mk
 CORE_FLOORPLAN_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,outline.tcl dont_use.tcl scan_common.tcl scan_swap.tcl \
     pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
-CORE_PLACE_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl scan_stitch.tcl)
+CORE_PLACE_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl scan_stitch.tcl port_ties.tcl)
 
 define content_stamp
 $(CORE_STAMPS)/$(1).sha: FORCE_CORE_STAMP

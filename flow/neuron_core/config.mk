@@ -47,6 +47,9 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)/scripts/scan_stitch.tcl
+# Timing-driven placement removes the buffers in front of the constant outputs, which then
+# share one tie net; the hook gives each port a tie of its own.
+export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW_DIR)/scripts/port_ties.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
