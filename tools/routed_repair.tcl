@@ -8,6 +8,11 @@
 # repair that aims at both margins at once stalls. Setup is repaired with its margin first,
 # then hold is given more in a second call that keeps a smaller setup margin.
 set extraction [list -ext_model_file $::env(ROUTED_RCX_RULES)]
+
+# The top is mostly cores, with more than ten times its cells' area free, so area is cheap here.
+# At the default trade the repair stopped a few picoseconds short on the ingress paths into
+# u_station0 (RSZ-9933: further steps gained less than they cost).
+set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 \
     -rounds 6 -more_rounds -all_gains -extract_args $extraction
 repair_routed_timing -setup_margin $::env(ROUTED_KEPT_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
