@@ -32,10 +32,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The builder's own trunk is replaced by one up the spine after the tree is built. u_station0
-# is set this many picoseconds after the mean at the slow corner, to give the ingress paths some
-# setup (estimates; after routing it has landed up to 20 ps away).
+# is set this many picoseconds after the mean at the slow corner, to give the ingress paths
+# into its clock gates some setup. These are estimates: targets of 12 and 30 ps landed 15 ps
+# before and 28 ps after the mean after routing. Later costs the ingress data paths hold
+# buffers, which then take their setup at the slow corner.
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/scripts/spine_trunk.tcl
-export TRUNK_STATION_LAG = 12
+export TRUNK_STATION_LAG = 20
 export TREE_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
 
 # Routing

@@ -261,5 +261,59 @@ lassign [trunk_register_means] trunk_mean trunk_station station_share
 puts [format "Trunk: %d stages %.1f um apart, return from %.1f um, %d pads; registers at %.1f ps (%.1f earlier), u_station0 at %.1f" \
     [expr {$stages + 1}] $step [expr {$bottom + $fold_stage * $step}] $pads $trunk_mean [expr {$tree_mean - $trunk_mean}] $trunk_station]
 
+# Ring clock repeaters
+# The builder's ring clock tree can still join buffers that stand hundreds of microns apart
+# with one wire (a 634 um wire gave 1 ns of slew), so any such wire gets repeaters no further
+# apart than the tree's own distance.
+set ring_port [$block findBTerm ring_clk]
+set pending [list [$ring_port getNet]]
+set repeaters 0
+set reach [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set box [[lindex [$ring_port getBPins] 0] getBBox]
+        set from_x [$box xMin]
+        set from_y [$box yMin]
+    } else {
+        lassign [[$driver getInst] getLocation] from_x from_y
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[trunk_is_buffer $load]} {
+            lappend pending [[$load findITerm Y] getNet]
+        }
+        lassign [$load getLocation] to_x to_y
+        set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        set count [expr {int(ceil(double($length) / $reach)) - 1}]
+        if {$count < 1} {
+            continue
+        }
+        $iterm disconnect
+        set feed $net
+        for {set index 1} {$index <= $count} {incr index} {
+            set buffer [odb::dbInst_create $block $master "ring_clock_repeater_$repeaters"]
+            set wire [odb::dbNet_create $block "ring_clock_repeater_net_$repeaters"]
+            $wire setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $wire
+            set fraction [expr {double($index) / ($count + 1)}]
+            $buffer setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+                [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+            $buffer setPlacementStatus PLACED
+            set feed $wire
+            incr repeaters
+        }
+        $iterm connect $feed
+    }
+}
+global_connect
+puts "Ring clock: $repeaters repeaters"
+
 # Memories, constraints and repair, as in the core
 source [file join [file dirname [info script]] tree_repair.tcl]
