@@ -8,3 +8,4 @@ core-r1,2026-12-23,c555445,neuron_core,GDS,15.8,0,9.4,0 (46 to 57 gcell edges on
 top-r1,2026-12-23,c555445,kasai_nc,GDS on core-r1's routed views,5.2,0,1.4,0 (82 to 186 gcell edges one track over derated capacity),0,254364 (die 230.904 x 1101.600),routed.rst
 flat-r1,2026-12-23,07d8e46,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),-14.9,-234.7,8.2,not applicable,not applicable,254364 (die 230.904 x 1101.600),../doc/bus_plan.rst
 core-r2,2026-12-23,140588c,neuron_core,GDS,18.9,0,9.2,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst
+core-r3,2026-12-23,368f4f3,neuron_core,GDS; whole sign-off PASS,10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst

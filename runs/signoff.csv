@@ -1,9 +1,19 @@
 name,figure,value
-neuron_core,cell_area_um2,6767.42
-neuron_core,core_area_um2,25506.6
-neuron_core,die_area_um2,26298
-neuron_core,hold_slack_ns,0.009368
+neuron_core,bench_dense_updates_per_cycle,8
+neuron_core,bench_lanes,8
+neuron_core,bench_random_updates_per_cycle,6
+neuron_core,cell_area_um2,6850.14
+neuron_core,core_area_um2,25533
+neuron_core,dense_updates_per_lane,1
+neuron_core,die_area_um2,26325
+neuron_core,excepted_endpoints,2704
+neuron_core,exceptions,14
+neuron_core,hold_slack_ns,0.009857
+neuron_core,max_delays_ns,7.18
 neuron_core,period_ns,0.68
-neuron_core,power_mw,134.481
-neuron_core,setup_slack_ns,0.015785
-neuron_core,wire_length_um,454951
+neuron_core,power_mw,134.3
+neuron_core,random_updates_per_lane,0.75
+neuron_core,setup_slack_ns,0.010882
+neuron_core,synth_cells,33372
+neuron_core,timed_endpoints,40908
+neuron_core,wire_length_um,460866

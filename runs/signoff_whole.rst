@@ -65,6 +65,29 @@ gatesim's only failing item is the pending row that it made stale, which is
 removed. ``record`` fails because the figures were not written with
 ``--record``; the run that closes the IR drop will write them.
 
+neuron_core, run neuron_core (whole, recorded): SIGNOFF PASS
+------------------------------------------------------------
+
+The third whole run of the core, with ``--record``, on the layout of commit
+368f4f3 (run core-r3: the denser M5 straps of ``runs/core_ir.rst`` and a tie
+cell for each constant output, ``runs/top_lvs.rst``), took 30 minutes with
+``-j 4``::
+
+    SIGNOFF PASS neuron_core: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+======================  ==========================  ==========================
+Figure                  neuron_core.whole2          neuron_core (recorded)
+======================  ==========================  ==========================
+ir, VDD / VSS           1.059% / 0.998%             0.391% / 0.371%
+slack, setup / hold     +18.9 / +9.2 ps             +10.9 / +9.9 ps
+power                   134.0 mW                    134.3 mW
+wire length             459,818 um                  460,870 um
+======================  ==========================  ==========================
+
+``record`` is not applicable in a run that writes ``runs/signoff.csv``; the
+next run compares against it.
+
 kasai_nc, run kasai_nc.whole
 ----------------------------
 
