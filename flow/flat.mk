@@ -15,19 +15,19 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 .PHONY: flat-timing
 
 # Each mode and corner gets a session of its own, because an input delay that has a reference
-# pin can't be replaced in a session. Every session runs to the end, then any negative slack fails.
+# pin can't be replaced in a session. A session fails only when a section is left unwritten.
+# The report then reads every section of every session, and fails on anything it can't read
+# and on any negative slack.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
+	rm -rf $(addprefix $(FLAT_BUILD)/,$(FLAT_RUNS)) $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).status)
 	printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_JOBS) -I RUN sh -c '\
 	    FLAT_MODE=$${0%_*} FLAT_CORNER=$${0#*_} FLAT_OUT=$(FLAT_BUILD)/$$0 FLAT_THREADS=$(FLAT_THREADS) \
 	    CORE_RESULTS=$(FLAT_CORE_RESULTS) TOP_RESULTS=$(FLAT_TOP_RESULTS) \
 	    $(FLAT_STA) -threads $(FLAT_THREADS) -no_splash -exit $(FLAT_FLOW_DIR)/flat_timing.tcl > $(FLAT_BUILD)/$$0.log 2>&1; \
 	    echo $$? > $(FLAT_BUILD)/$$0.status' RUN || true
+	@failed=0; \
+	python3 $(FLAT_FLOW_DIR)/flat_report.py $(FLAT_BUILD) $(FLAT_RUNS) || failed=1; \
 	python3 $(FLAT_FLOW_DIR)/bus_layers.py $(FLAT_TOP_RESULTS)/6_final.def $(FLAT_BUILD)/func_SS/segment_nets.txt \
-	    100 262.98 50 > $(FLAT_BUILD)/func_SS/segment_layers.txt
-	@failed=0; for run in $(FLAT_RUNS); do \
-	    if [ ! -s $(FLAT_BUILD)/$$run/summary.txt ] || ! grep -q "flat timing .*: met" $(FLAT_BUILD)/$$run.log; then \
-	        echo "flat timing $$run: failed, see $(FLAT_BUILD)/$$run.log"; failed=1; \
-	    fi; \
-	    cat $(FLAT_BUILD)/$$run/summary.txt 2>/dev/null; \
-	done; exit $$failed
+	    100 262.98 50 > $(FLAT_BUILD)/func_SS/segment_layers.txt || failed=1; \
+	exit $$failed

@@ -35,15 +35,62 @@ foreach core $cores {
 }
 
 # Constraints
+# The SDC places each clock's port budget at the register nearest that clock's mean arrival,
+# and sign-off of the top takes the mean over the top's own registers, because it sees the
+# cores as macros. Read flat, the mean would also take in every register and memory of the
+# eight cores. The cores' clock inputs are therefore cut while the SDC is read, so that the
+# mean and the reference pin are the top's, and joined again before any timing is reported.
+set core_clock_pins {}
+foreach core $cores {
+    foreach port {clk ring_clk} {
+        lappend core_clock_pins {*}[get_pins -of_objects [get_nets $core/$port] -filter "direction == input"]
+    }
+}
+if {[llength $core_clock_pins] != 2 * [llength $cores]} {
+    error "expected one clock input behind each core clock port, found [llength $core_clock_pins]"
+}
+set_disable_timing $core_clock_pins
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift mode every
+# register behind a gate would go untimed, on both levels. SE only forces the gate open and
+# the clock's arc through it is the same either way, so every SE is held at 0 for timing.
+# OpenSTA warns (1521) at each gate in shift mode, where scan_en propagates a 1.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+set_case_analysis 0 $gate_enables
+
 set ::clock_tree_built 1
 read_sdc $repo/constraints/kasai_nc_$mode.sdc
 set_propagated_clock [all_clocks]
+foreach clock {clk ring_clk} { set top_mean($clock) [mean_clock_arrival $clock] }
+unset_disable_timing $core_clock_pins
+foreach clock {clk ring_clk} { set flat_mean($clock) [mean_clock_arrival $clock] }
+
 # The top's constraints leave out the clock crossing inside the cores, which flat timing sees.
 # The core's own bounds on it are applied here, to every core.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Reference pins as applied
+write_sdc $out/constraints.sdc
+set applied [open $out/constraints.sdc]
+set references {}
+foreach line [split [read $applied] \n] {
+    if {[regexp {^set_input_delay .*-clock \[get_clocks \{([^\}]+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set references $clock $pin 1
+    }
+}
+close $applied
+foreach clock {clk ring_clk} {
+    if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+        error "$clock: expected one reference pin in the applied constraints, found [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {none}}]"
+    }
+    set reference($clock) [lindex [dict keys [dict get $references $clock]] 0]
+    if {[string match u_core* $reference($clock)]} {
+        error "$clock: the port reference $reference($clock) lies in a core"
+    }
+}
 
 # Summary
 set digits 1
@@ -54,9 +101,16 @@ set hold_tns [total_negative_slack -min]
 set summary [open $out/summary.txt w]
 puts $summary [format "%-6s %-3s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f hold_tns %10.1f" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} { incr unclocked }
+}
+puts $summary "unclocked registers $unclocked of [llength [all_registers -clock_pins]]"
 foreach clock {clk ring_clk} {
-    set reference [array names ::clock_arrival::chosen $clock,*]
-    puts $summary "reference $clock [string range [lindex $reference 0] [string length $clock,] end]"
+    set pin [get_pins $reference($clock)]
+    set at [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    puts $summary [format "reference %-8s at %7.1f top_mean %7.1f flat_mean %7.1f pin %s" \
+        $clock $at $top_mean($clock) $flat_mean($clock) $reference($clock)]
 }
 close $summary
 
@@ -80,8 +134,8 @@ sta::redirect_file_end
 # Each group is the set of registers whose data or output pins meet one bus of the hop.
 foreach cell [all_registers -cells] { set register([get_full_name $cell]) $cell }
 proc register_of {pin} {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return "" }
-    if {[info exists ::register([get_full_name $cell])]} { return [get_full_name $cell] }
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq "" || [catch {get_full_name $cell} name]} { return "" }
+    if {[info exists ::register($name)]} { return $name }
     return ""
 }
 proc registers_from {pins} {
@@ -109,20 +163,28 @@ proc clock_pins {cells} {
     }
     return $found
 }
-# Rising clock arrival at each register, midway between early and late as sign-off takes it
+proc clock_names {pins} {
+    set names {}
+    foreach pin $pins {
+        foreach clock [get_property $pin clocks] { lappend names [get_name $clock] }
+    }
+    lsort -unique $names
+}
+# Rising clock arrival at each register, midway between early and late as sign-off takes it.
+# A pin that the clock doesn't reach reads infinite; such pins are counted apart.
 proc insertion {pins} {
     set times {}
     foreach pin $pins {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
-        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} continue
+        if {[catch {expr {abs($late) < 1e6 && abs($early) < 1e6}} finite] || !$finite} continue
         lappend times [expr {($late + $early) / 2.0}]
     }
-    if {![llength $times]} { return {} }
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return $times
 }
 
 set groups {}
+set ring_capture {}
 foreach core $cores {
     regexp {u_core(\d+)} $core -> index
     set station u_station[expr {$index / 2}]
@@ -132,6 +194,7 @@ foreach core $cores {
     dict set groups "$core ring_out" [registers_to [get_pins $core/ring_out_*]]
     dict set groups "$station to $core" [registers_to [get_pins "$core/event_in_* $core/event_out_ready"]]
     dict set groups "$station from $core" [registers_from [get_pins "$core/event_out_valid $core/event_out_data* $core/event_in_ready"]]
+    dict set ring_capture $core [lmap name [dict get $groups "$core ring_in"] { if {![string match $core/* $name]} continue; set name }]
 }
 dict set groups "u_ring_head to u_core0" [registers_to [get_pins u_core0/ring_in_*]]
 dict set groups "u_ring_head from u_core7" [registers_from [get_pins u_core7/ring_out_*]]
@@ -139,23 +202,34 @@ dict set groups "u_station0 ingress port" [registers_from [get_ports {ingress_va
 dict set groups "u_station0 egress port" [registers_to [get_ports {egress_valid egress_data[*] ingress_ready}]]
 
 set file [open $out/port_registers.txt w]
-puts $file [format "%-28s %-8s %5s %9s %9s %9s %7s" group clock count min_ps max_ps mean_ps spread]
+puts $file [format "%-28s %-8s %5s %9s %9s %9s %7s %9s" group clock count min_ps max_ps mean_ps spread unclocked]
 dict for {name cells} $groups {
     set pins [clock_pins $cells]
-    if {![llength $pins]} { puts $file [format "%-28s %-8s %5d" $name - 0]; continue }
-    set clock [get_full_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    set clocks [clock_names $pins]
     set times [insertion $pins]
-    if {![llength $times]} { puts $file [format "%-28s %-8s %5d  no arrival" $name $clock [llength $pins]]; continue }
-    lassign $times low high mean
-    puts $file [format "%-28s %-8s %5d %9.1f %9.1f %9.1f %7.1f" $name $clock [llength $pins] $low $high $mean [expr {$high - $low}]]
+    set clock [expr {[llength $clocks] ? [join $clocks ,] : "none"}]
+    if {![llength $times]} {
+        puts $file [format "%-28s %-8s %5d %9s %9s %9s %7s %9d" $name $clock [llength $pins] - - - - [llength $pins]]
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $file [format "%-28s %-8s %5d %9.1f %9.1f %9.1f %7.1f %9d" $name $clock [llength $pins] \
+        $low $high $mean [expr {$high - $low}] [expr {[llength $pins] - [llength $times]}]]
 }
 close $file
 
 # Spine and ring segments
 # A segment runs from its launching registers or pins to its capturing ones. Its nets are
-# those on both cones, kept for the bus plan's layer count.
+# the top's nets on both cones, kept for the bus plan's layer count.
 proc registers_in {prefix} {
     lmap name [lsort [array names ::register $prefix.*]] { set ::register($name) }
+}
+# A station's enables end at its clock gates, whose checks count with its registers.
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] { set clock_gate([get_full_name $cell]) $cell }
+proc capturing_in {prefix} {
+    concat [registers_in $prefix] [lmap name [lsort [array names ::clock_gate $prefix.*]] { set ::clock_gate($name) }]
 }
 proc output_pins {cells} {
     get_pins -of_objects $cells -filter "direction == output"
@@ -167,10 +241,15 @@ proc data_pins {cells} {
     }
     return $found
 }
-proc segment_slack {side args} {
-    set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
+proc segment_slack {side options} {
+    set ends [find_timing_paths -path_delay $side {*}$options -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} { return "-" }
     format %.1f [get_property [lindex $ends 0] slack]
+}
+proc top_net {pin} {
+    if {[catch {get_nets -of_objects $pin} net] || $net eq "" || [catch {get_full_name $net} name]} { return "" }
+    if {[string match u_core* $name]} { return "" }
+    return $name
 }
 proc segment_nets {launch capture} {
     set ahead {}
@@ -180,60 +259,85 @@ proc segment_nets {launch capture} {
     set nets {}
     foreach pin [get_fanin -to $capture -flat] {
         if {[catch {get_full_name $pin} name] || ![dict exists $ahead $name]} continue
-        if {[catch {get_full_name [get_nets -of_objects $pin]} name]} continue
-        if {![string match u_core* $name]} { dict set nets $name 1 }
+        set net [top_net $pin]
+        if {$net ne ""} { dict set nets $net 1 }
+    }
+    # The cones are flat, so the top net on a core's own pins is added from those pins.
+    foreach pin [concat $launch $capture] {
+        if {[catch {get_property $pin is_hierarchical} hierarchical] || !$hierarchical} continue
+        set net [top_net $pin]
+        if {$net ne ""} { dict set nets $net 1 }
     }
     dict keys $nets
 }
 
+# Each entry: name, launching objects, capturing objects, path options
 set segments {}
 set event_in_ports [get_ports {ingress_valid ingress_data[*] egress_ready}]
 set event_out_ports [get_ports {ingress_ready egress_valid egress_data[*]}]
 set station0 [registers_in u_station0]
-lappend segments [list "ingress port to u_station0" $event_in_ports -from $event_in_ports [data_pins $station0] -to $station0]
-lappend segments [list "u_station0 to egress port" [output_pins $station0] -from $station0 $event_out_ports -to $event_out_ports]
+set station0_capture [capturing_in u_station0]
+lappend segments [list "ingress port to u_station0" $event_in_ports [data_pins $station0_capture] \
+    [list -from $event_in_ports -to $station0_capture]]
+lappend segments [list "u_station0 to egress port" [output_pins $station0] $event_out_ports \
+    [list -from $station0 -to $event_out_ports]]
 for {set index 0} {$index < 3} {incr index} {
     set lower [registers_in u_station$index]
     set upper [registers_in u_station[expr {$index + 1}]]
-    lappend segments [list "u_station$index to u_station[expr {$index + 1}]" [output_pins $lower] -from $lower [data_pins $upper] -to $upper]
-    lappend segments [list "u_station[expr {$index + 1}] to u_station$index" [output_pins $upper] -from $upper [data_pins $lower] -to $lower]
+    set lower_capture [capturing_in u_station$index]
+    set upper_capture [capturing_in u_station[expr {$index + 1}]]
+    lappend segments [list "u_station$index to u_station[expr {$index + 1}]" [output_pins $lower] [data_pins $upper_capture] \
+        [list -from $lower -to $upper_capture]]
+    lappend segments [list "u_station[expr {$index + 1}] to u_station$index" [output_pins $upper] [data_pins $lower_capture] \
+        [list -from $upper -to $lower_capture]]
 }
 foreach core $cores {
     regexp {u_core(\d+)} $core -> index
-    set station [registers_in u_station[expr {$index / 2}]]
+    set name u_station[expr {$index / 2}]
+    set station [registers_in $name]
+    set station_capture [capturing_in $name]
     set into [get_pins "$core/event_in_* $core/event_out_ready"]
     set back [get_pins "$core/event_out_valid $core/event_out_data* $core/event_in_ready"]
-    lappend segments [list "u_station[expr {$index / 2}] to $core" [output_pins $station] -from $station $into -through $into]
-    lappend segments [list "$core to u_station[expr {$index / 2}]" $back -through $back [data_pins $station] -to $station]
+    lappend segments [list "$name to $core" [output_pins $station] $into [list -from $station -through $into]]
+    lappend segments [list "$core to $name" $back [data_pins $station_capture] [list -through $back -to $station_capture]]
 }
 set head [registers_in u_ring_head]
 set ring_in [get_pins u_core0/ring_in_*]
-lappend segments [list "u_ring_head to u_core0" [output_pins $head] -from $head $ring_in -through $ring_in]
+lappend segments [list "u_ring_head to u_core0" [output_pins $head] $ring_in [list -from $head -through $ring_in]]
+# Inside a pair one top net joins the two cores' ring pins, and OpenSTA finds no path through
+# two hierarchical pins on the same net. Every hop therefore runs through the sending core's
+# pins to the receiving core's own input registers.
 for {set index 0} {$index < 7} {incr index} {
     set from [get_pins u_core$index/ring_out_*]
-    set to [get_pins u_core[expr {$index + 1}]/ring_in_*]
-    lappend segments [list "u_core$index to u_core[expr {$index + 1}]" $from -through $from $to -through $to]
+    set capture [dict get $ring_capture u_core[expr {$index + 1}]]
+    set capture_cells [lmap name $capture { set register($name) }]
+    lappend segments [list "u_core$index to u_core[expr {$index + 1}]" $from [data_pins $capture_cells] \
+        [list -through $from -to $capture_cells]]
 }
 set ring_out [get_pins u_core7/ring_out_*]
-lappend segments [list "u_core7 to u_ring_head" $ring_out -through $ring_out [data_pins $head] -to $head]
+lappend segments [list "u_core7 to u_ring_head" $ring_out [data_pins $head] [list -through $ring_out -to $head]]
 
 set table [open $out/segments.txt w]
 set net_file [open $out/segment_nets.txt w]
 puts $table [format "%-26s %6s %10s %10s" segment nets setup_ps hold_ps]
+set missing {}
 foreach segment $segments {
-    lassign $segment name launch launch_option from capture capture_option to
-    set setup [segment_slack max $launch_option $from $capture_option $to]
-    set hold [segment_slack min $launch_option $from $capture_option $to]
+    lassign $segment name launch capture options
+    set setup [segment_slack max $options]
+    set hold [segment_slack min $options]
     set nets [segment_nets $launch $capture]
+    if {$setup eq "-" || $hold eq "-" || ![llength $nets]} { lappend missing $name }
     puts $table [format "%-26s %6d %10s %10s" $name [llength $nets] $setup $hold]
     puts $net_file "$name\t[join $nets \t]"
 }
 close $table
 close $net_file
 
-# Sign-off of this run
-if {$setup_wns < 0 || $hold_wns < 0} {
-    puts "flat timing $mode $corner: negative slack (setup $setup_wns, hold $hold_wns)"
-    exit 1
+# Every section must be complete; the slack itself is judged over all runs
+foreach section {summary.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt} {
+    if {![file exists $out/$section] || [file size $out/$section] == 0} { error "section $section was not written" }
 }
-puts "flat timing $mode $corner: met"
+if {[llength $missing]} {
+    error "segments without a path or without top nets: [join $missing {, }]"
+}
+puts "flat timing $mode $corner: every section written"
