@@ -90,8 +90,11 @@ from the south band up the spine to the cores' event pins. ``u_station3``
 reaches its pair's pins mostly on M3 and M4.
 
 The ring hop inside a pair joins the two cores' pins with a single top net and
-no top cell. The timing script finds no path through both core pins there,
-so these four hops have no figure yet.
+no top cell. OpenSTA finds no path through two hierarchical pins on one net, so
+flat-r1 gave these four hops no figure. Run flat-r2, on later layouts, times
+each hop from the sending core's pins to the receiving core's registers: about
+9.5 ns of setup at SS and 92 ps of hold at FF (*Flat timing of both levels*,
+section Segments).
 
 Port registers
 --------------
@@ -134,10 +137,11 @@ Open points
 -----------
 
 Flat setup at SS misses by 14.9 ps (TNS -234.7 ps) on the ingress ports into
-``u_station0``. The port budget is placed at the mean clock arrival, and flat
-timing takes that mean over the cores' registers too, whose reference came out
-in ``u_core6``. Sign-off takes it over the top's own registers, so the miss
-may be partly an effect of the reference, which has not been checked. The
+``u_station0``. In flat-r1 the port budget's reference was taken over the
+cores' registers too, and came out in ``u_core6``. Flat timing now takes it
+over the top's own registers, as sign-off does. On the later layouts of run
+flat-r2 that made the ingress miss 12 ps worse, not better, and the top's
+sign-off misses at the same gate enable (*Flat timing of both levels*). The
 platform's extraction rules hold one RC corner, so SS and FF read the same
 parasitics.
 

@@ -9,3 +9,4 @@ top-r1,2026-12-23,c555445,kasai_nc,GDS on core-r1's routed views,5.2,0,1.4,0 (82
 flat-r1,2026-12-23,07d8e46,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),-14.9,-234.7,8.2,not applicable,not applicable,254364 (die 230.904 x 1101.600),../doc/bus_plan.rst
 core-r2,2026-12-23,140588c,neuron_core,GDS,18.9,0,9.2,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst
 core-r3,2026-12-23,368f4f3,neuron_core,GDS; whole sign-off PASS,10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst
+flat-r2,2026-12-23,ec03409,kasai_nc flat with eight routed cores (layouts of 946e908),flat timing (func and shift at SS and FF),-32.8,-1488.7,8.0,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst

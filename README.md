@@ -27,7 +27,7 @@ sign-off's, from the routed layout with extracted parasitics, worst of the
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C | 680 ps | core setup +15.8 ps, top +5.2 ps | core-r1, top-r1 (sign-off slack) |
 | hold, 8 ps uncertainty | >= 0 | core +9.4 ps, top +1.4 ps | core-r1, top-r1 (sign-off slack) |
-| flat timing across both levels | >= 0 | func SS -14.9 ps at the ingress ports: **missed**; func FF, shift SS and FF met | flat-r1 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| flat timing across both levels | >= 0 | func SS -32.8 ps at the ingress ports: **missed**; func FF, shift SS and FF met | flat-r2 ([runs/flat_timing.rst](runs/flat_timing.rst)) |
 | ingress latency to the farthest core | <= 6 cycles | 5 (RTL bench) | top bench, workload run |
 | egress latency from the farthest core | <= 6 cycles | 4 (RTL bench) | top bench, workload run |
 | latency on the flat routed netlist | <= 6 cycles | not measured yet | |
@@ -68,11 +68,10 @@ Open:
 * The raw resets reach registers through a consensus term that synthesis
   keeps in the reset synchronizers' `test_mode` bypass; `test_mode = 0` cuts
   it logically, not structurally, so the bypass needs another form.
-* Flat timing (`make flat-timing`, run flat-r1) misses setup by 14.9 ps in
-  `func` at SS at the ingress ports, possibly because the flat session places
-  the mean-arrival reference inside a core, and the script still stops with a
-  Tcl error after its summary in three of its four sessions. The bus plan in
-  doc/bus_plan.rst rests on that run.
+* Flat timing (`make flat-timing`, run flat-r2, on the layouts of 946e908)
+  misses setup by 32.8 ps in `func` at SS, from the ingress ports into
+  `u_station0`, worst at the enable of its ingress head gate. The top's own
+  sign-off misses at the same place by 26.6 ps on the same layout.
 * The latency cycle counts on the flat routed netlist are not measured yet.
 * The four-state simulation (R6) runs in the benches' own scripts
   (`tools/run_core_bench.sh`, `tb/run_top_bench.sh four-state`), outside CI.
