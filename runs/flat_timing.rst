@@ -87,13 +87,13 @@ own column, and the report reads every section before it judges the slack.
 
 Doing that showed a fault that the old script hid. In ``shift`` mode
 ``scan_en`` holds the SE pin of every ICG at 1, and OpenSTA then passes no
-rising edge through the gate. The registers behind the 424 gates of both
-levels were untimed (1,686 entries of the port-register groups among them), so flat-r1's
-``shift`` figures covered only ungated registers. SE only forces the gate open,
-and the clock's arc through the gate is the same either way. The session
-therefore holds every SE at 0 by case analysis, and OpenSTA reports warning
-1521 at each gate in ``shift``. Note that this also times the gates' functional
-enables in ``shift``, at the 10 ns shift period.
+rising edge through the gate. The registers behind the 424 gates of both levels
+were untimed (1,686 entries of the port-register groups among them), so
+flat-r1's ``shift`` figures covered only ungated registers. SE only forces the
+gate open, and the clock's arc through the gate is the same either way. The
+session therefore holds every SE at 0 by case analysis, and OpenSTA reports
+warning 1521 at each gate in ``shift``. Note that this also times the gates'
+functional enables in ``shift``, at the 10 ns shift period.
 
 **Ring hops inside a pair.** There a single top net joins ``u_core(2k)``'s
 ``ring_out`` pins to ``u_core(2k+1)``'s ``ring_in`` pins. OpenSTA finds no path
@@ -171,11 +171,11 @@ is the enable of the ingress buffer's head gate, reached from
           -32.8   slack (VIOLATED)
 
 The gate's clock arrives 157 ps before the reference's, as it does for a gate
-ahead of its registers. The top's sign-off on the same layout misses at the same place
-(``setup/func/SS: -0.026576 ns``, ``ingress_data[23]`` to the same enable, 89
-endpoints), so flat timing and sign-off agree. The miss belongs to the design
-of the ingress path and is not caused by the flat run. ``u_station1`` to
-``u_station0`` also misses, by 1.8 ps.
+ahead of its registers. The top's sign-off on the same layout misses at the
+same place (``setup/func/SS: -0.026576 ns``, ``ingress_data[23]`` to the same
+enable, 89 endpoints), so flat timing and sign-off agree. The miss belongs to
+the design of the ingress path and is not caused by the flat run.
+``u_station1`` to ``u_station0`` also misses, by 1.8 ps.
 
 Unchecked
 ---------
