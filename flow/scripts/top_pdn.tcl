@@ -29,22 +29,61 @@ add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # Cores
 # The core's M5 straps come in pairs every 5.4 um, ground first in R0 and power first when
-# mirrored, so each orientation has its own grid. Each M7 pair covers one M5 pair.
+# mirrored, so each orientation has its own grid. Each M7 pair covers one M5 pair. Offsets
+# count to the middle of the first strap, from the core's lower left corner.
+proc core_supply_taps {} {
+    set db [ord::get_db]
+    set master [$db findMaster neuron_core]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    set taps [dict create height [expr {double([$master getHeight]) / $dbu}] \
+        width [expr {double([$master getWidth]) / $dbu}]]
+    foreach mterm [$master getMTerms] {
+        set net [$mterm getName]
+        if {$net ni {VDD VSS}} { continue }
+        set xs {}
+        set ys {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M5"} { continue }
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+        }
+        set xs [lsort -real $xs]
+        dict set taps $net [lindex $xs 0]
+        dict set taps ${net}_last [lindex $xs end]
+        dict set taps bottom [lindex [lsort -real $ys] 0]
+        dict set taps top [lindex [lsort -real $ys] end]
+    }
+    return $taps
+}
+
+set taps [core_supply_taps]
+set pair_x [expr {([dict get $taps VDD] + [dict get $taps VSS]) / 2.0}]
+set pair_x_mirrored [expr {[dict get $taps width] - ([dict get $taps VDD_last] + [dict get $taps VSS_last]) / 2.0}]
+set middle [expr {[dict get $taps height] / 2.0}]
+
+# M7 straps stand 0.32 um either side of an M5 pair, so each overlaps its own strap.
+set m7_half_pair [expr {0.544 / 2 + 0.096 / 2}]
 set halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+
+# Bands of 9 straps a net, power and ground alternating at 0.384 um: ground on the ends of
+# the straps and power on their middle
 set band_pairs 9
 set band_pitch 0.768
-foreach {orient first m7_offset} {R0 GROUND 1.156 MY POWER 1.004} {
+foreach {orient first x} [list R0 GROUND $pair_x MY POWER $pair_x_mirrored] {
     set grid cores_$orient
     define_pdn_grid -name $grid -voltage_domains CORE -macro -cells neuron_core -orient $orient -halo $halo
-    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $m7_offset -starts_with $first
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 \
+        -offset [expr {$x - $m7_half_pair}] -starts_with $first
 
-    # Bands on the bottom end, the middle and the top end of the M5 straps
-    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch -offset 0.012 \
-        -number_of_straps $band_pairs -starts_with GROUND
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch \
-        -offset [expr {131.625 - 4 * $band_pitch}] -number_of_straps $band_pairs -starts_with POWER
+        -offset [dict get $taps bottom] -number_of_straps $band_pairs -starts_with GROUND
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch \
-        -offset [expr {263.238 - 0.384 - 8 * $band_pitch}] -number_of_straps $band_pairs -starts_with POWER
+        -offset [expr {$middle - 4 * $band_pitch}] -number_of_straps $band_pairs -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch \
+        -offset [expr {[dict get $taps top] - $band_pitch / 2 - 8 * $band_pitch}] \
+        -number_of_straps $band_pairs -starts_with POWER
 
     add_pdn_connect -grid $grid -layers {M5 M6}
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
