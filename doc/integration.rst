@@ -16,7 +16,7 @@ real core views.
 
 The 192 pins are on M5 along the south edge, in this order from west to east:
 ring and scan inputs, ingress, clocks, resets and test, egress, and scan
-outputs. The supply pins are the M9 straps, 1.6 um wide at a pitch of 12.5 um,
+outputs. The supply pins are the M9 straps, 1.6 um wide at a pitch of 5.2 um,
 and the chip's bumps feed them from above.
 
 Integration contract

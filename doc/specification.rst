@@ -859,9 +859,21 @@ draw about 122 mW in sign-off's figure against the table's 29.5 mW. The IR
 figures of both levels therefore rest on about four times the macro power of
 the estimates above.
 
-The grid has M1 and M2 rails and M5 straps where the top has cells, M6 straps
-over the strip with vias onto the cores' M5 straps, 0.544 um M7 straps, and M8
-and M9 straps 1.6 um wide at a pitch of 12.5 um. M9 carries the supply pins.
+The grid has M1 and M2 rails and M5 straps where the top has cells, M6 and M7
+straps at 10.8 and 21.6 um outside the cores, and M8 and M9 straps 1.6 um wide
+at a pitch of 5.2 um over the whole strip. M9 carries the supply pins.
+
+Over each core the grid is shaped by the way sign-off feeds a hardened block.
+It draws the core's current at three points on each of the core's M5 straps,
+the middle and both ends. An M5 strap is 0.12 um wide (3.9 ohm/um), and its via
+to a 0.288 um M6 strap has only two cuts. With M6 straps 5 to 8 um from those
+points, the first grid lost most of its 110 mV on these short pieces of M5
+and their vias. So the M6 straps over a core lie in three bands of 18 straps, on the
+middle and the ends of the core's straps, with power and ground alternating
+0.384 um apart and ground exactly on the ends and power on the middle. An M7
+pair, 0.544 um straps 0.096 um apart, stands over every pair of M5 straps and
+joins the bands to the M8 mesh. The bands and M7 pairs take their positions
+from the core's abstract, and the mirrored cores have a grid of their own.
 
 Cell counts and lanes
 ~~~~~~~~~~~~~~~~~~~~~
