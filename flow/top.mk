@@ -50,15 +50,18 @@ TOP_SYNTH_ENV := \
 
 # Layout flow
 # As for the core, the flow's stage goals run one at a time.
+# The clock gates with a DC suffix take about 60 ps of enable setup at SS against about 37 ps for
+# the others of their drive, and the ingress paths into u_station0's gates missed setup by 18 ps
+# on them, so the top's repairs may not choose them.
 TOP_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
     NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
-    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*"
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*"
 
 # Stage inputs
 TOP_SCRIPTS := $(TOP_FLOW_DIR)/scripts
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(TOP_CORE_LEF) $(TOP_CORE_LIB_SLOW)
-TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_SCRIPTS)/,top_geometry.tcl top_outline.tcl dont_use.tcl scan_common.tcl scan_swap.tcl \
+TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_FLOW_DIR)/top.mk $(addprefix $(TOP_SCRIPTS)/,top_geometry.tcl top_outline.tcl dont_use.tcl scan_common.tcl scan_swap.tcl \
     top_pins.tcl top_macro_place.tcl tapcell.tcl top_pdn.tcl)
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl scan_common.tcl top_scan_stitch.tcl top_long_nets.tcl) \
     $(TOOLS_DIR)/spine_layers.tcl
