@@ -8,79 +8,57 @@ Every hop is a single registered cycle of its clock, with repeaters only. The
 planned layers and routes are given in *Kasai-NC integration notes*, section
 Bus plan. This note gives the routed ones with their flat timing.
 
-The figures come from run flat-r1: commit 07d8e46, the routed netlists and
-SPEFs of both levels, timed flat in OpenSTA with all eight cores read through
-``read_spef -path``. The top's ``func`` constraints apply, with propagated
-clocks, plus the core's own bounds on its clock crossing. Slack is the worst of
-the segment at the slow corner (SS). The layers are read from the top's DEF and
-count only the nets of a segment that are 50 um or longer, the span from which
-the layout assigns the spine's layers.
+The figures come from run flat-r3: commit 421234d, the routed netlists and
+SPEFs of both levels (the layouts of the whole sign-off runs), timed flat in
+OpenSTA with all eight cores read through ``read_spef -path``. The top's
+``func`` constraints apply, with propagated clocks and the port budgets counted
+from the mean clock arrival at the top's own registers, plus the core's own
+bounds on its clock crossing. Setup is the segment's worst at the slow corner
+(SS) and hold its worst at the fast corner (FF). The layers are read from the
+top's DEF and count only the nets of a segment that are 50 um or longer, the
+span from which the layout assigns the spine's layers; the first layer carries
+the share of that wire length given, and the others at least 5% each.
 
 Segments
 --------
 
-==========================  =====  ================  =======================  ========  =======
-Segment                     Width  Layers (long)     Route                    Setup ps  Hold ps
-==========================  =====  ================  =======================  ========  =======
-ingress port to             66     no long nets      south band               -14.9     65.0
-``u_station0``
-``u_station0`` to egress    70     no long nets      south band               179.1     148.3
-port
-``u_station0`` to           66     M7 (91%), M6      spine channel            58.2      237.3
-``u_station1``
-``u_station1`` to           70     M7 (97%)          spine channel            42.5      157.4
-``u_station0``
-``u_station1`` to           66     M7 (85%), M6, M5  spine channel            50.6      168.6
-``u_station2``
-``u_station2`` to           70     M7 (92%)          spine channel            53.4      137.2
-``u_station1``
-``u_station2`` to           66     M7 (90%), M6      spine channel            65.0      159.0
-``u_station3``
-``u_station3`` to           70     M7 (94%)          spine channel            60.9      131.2
-``u_station2``
-``u_station0`` to           66     M7 (90%), M6      up the spine channel to  122.1     217.7
-``u_core0``                                          pair 0's pins
-``u_station0`` to           66     M7 (89%), M6      up the spine channel to  144.3     178.5
-``u_core1``                                          pair 0's pins
-``u_station1`` to           66     M7 (73%), M6, M5  spine channel            103.9     183.8
-``u_core2``
-``u_station1`` to           66     M7 (71%), M6, M5  spine channel            68.7      228.1
-``u_core3``
-``u_station2`` to           66     M7 (78%), M6, M5  spine channel            100.0     227.5
-``u_core4``
-``u_station2`` to           66     M7 (78%), M6, M5  spine channel            80.4      223.9
-``u_core5``
-``u_station3`` to           66     M7 (49%), M3, M4  spine channel            118.3     204.0
-``u_core6``
-``u_station3`` to           66     M7 (50%), M3, M4  spine channel            107.2     213.3
-``u_core7``
-``u_core0`` to              66     M7 (90%), M6      spine channel, 3 long    1287.6    151.2
-``u_station0``                                       nets
-``u_core1`` to              66     M7 (90%), M6      spine channel, 2 long    1292.2    152.2
-``u_station0``                                       nets
-``u_core2`` to              66     M7 (77%), M5, M6  spine channel, some      939.5     129.8
-``u_station1``                                       over the cores' edges
-``u_core3`` to              66     M7 (80%), M5      spine channel            943.8     111.3
-``u_station1``
-``u_core4`` to              66     M7 (84%), M6      spine channel, some      545.0     108.6
-``u_station2``                                       over the cores' edges
-``u_core5`` to              66     M7 (80%), M5      spine channel, some      549.4     82.2
-``u_station2``                                       over the cores' edges
-``u_core6`` to              66     M7 (76%), M6, M5  spine channel, some      415.1     111.1
-``u_station3``                                       over the cores' edges
-``u_core7`` to              66     M7 (80%), M5      spine channel            390.1     109.8
-``u_station3``
-ring head to ``u_core0``    9      M7 (81%), M6      spine channel and over   9506.8    264.0
-                                                     pair 0's west edge
-``u_core0`` to ``u_core1``  9      not measured      across the spine         \-        \-
-``u_core1`` to ``u_core2``  9      M7 (94%)          up the spine channel     9162.6    486.4
-``u_core2`` to ``u_core3``  9      not measured      across the spine         \-        \-
-``u_core3`` to ``u_core4``  9      M7 (85%), M6      up the spine channel     9102.1    483.5
-``u_core4`` to ``u_core5``  9      not measured      across the spine         \-        \-
-``u_core5`` to ``u_core6``  9      M7 (89%), M6      up the spine channel     9148.0    503.5
-``u_core6`` to ``u_core7``  9      not measured      across the spine         \-        \-
-``u_core7`` to ring head    9      M7 (96%)          down the spine channel   8340.1    1080.7
-==========================  =====  ================  =======================  ========  =======
+================================  =====  ========================  =========================================  ========  =======
+Segment                           Width  Layers (long)             Route                                      Setup ps  Hold ps
+================================  =====  ========================  =========================================  ========  =======
+ingress port to ``u_station0``    66     M5 (33%), M4, M6, M3, M2  south band                                 9.3       8.4
+``u_station0`` to egress port     70     no long nets              south band                                 103.8     95.2
+``u_station0`` to ``u_station1``  66     M7 (88%), M6              spine channel                              32.0      110.3
+``u_station1`` to ``u_station0``  70     M7 (98%)                  spine channel                              16.2      63.6
+``u_station1`` to ``u_station2``  66     M7 (89%), M6              spine channel                              33.0      42.3
+``u_station2`` to ``u_station1``  70     M7 (96%)                  spine channel                              38.8      56.4
+``u_station2`` to ``u_station3``  66     M7 (86%)                  spine channel                              69.9      45.8
+``u_station3`` to ``u_station2``  70     M7 (96%)                  spine channel                              111.5     62.2
+``u_station0`` to ``u_core0``     66     M7 (80%), M6              spine channel                              62.3      86.3
+``u_core0`` to ``u_station0``     66     M5 (43%), M3, M4, M7      spine channel                              18.1      54.6
+``u_station0`` to ``u_core1``     66     M7 (80%), M6              spine channel                              59.3      113.6
+``u_core1`` to ``u_station0``     66     M7 (40%), M5, M3, M6, M4  spine channel                              30.2      38.1
+``u_station1`` to ``u_core2``     66     M7 (73%), M6, M3          spine channel                              102.5     55.4
+``u_core2`` to ``u_station1``     66     M7 (74%), M6, M5          spine channel                              37.5      68.3
+``u_station1`` to ``u_core3``     66     M7 (71%), M6, M3, M4      spine channel                              90.5      66.2
+``u_core3`` to ``u_station1``     66     M7 (84%), M6, M5          spine channel                              36.0      55.4
+``u_station2`` to ``u_core4``     66     M7 (55%), M3, M5, M6, M4  spine channel                              57.8      79.9
+``u_core4`` to ``u_station2``     66     M7 (80%), M6              spine channel                              50.7      61.7
+``u_station2`` to ``u_core5``     66     M7 (55%), M3, M5, M6, M4  spine channel                              33.4      89.8
+``u_core5`` to ``u_station2``     66     M7 (83%), M5              spine channel                              128.6     57.8
+``u_station3`` to ``u_core6``     66     M7 (45%), M4, M3, M5, M6  spine channel                              119.8     108.2
+``u_core6`` to ``u_station3``     66     M7 (70%), M6, M5          spine channel, some over the cores' edges  45.3      54.3
+``u_station3`` to ``u_core7``     66     M7 (45%), M4, M3, M5, M6  spine channel                              88.1      126.3
+``u_core7`` to ``u_station3``     66     M7 (80%), M3, M5          spine channel                              32.9      62.5
+ring head to ``u_core0``          9      M7 (87%), M6              spine channel, some over the cores' edges  9423.5    92.0
+``u_core0`` to ``u_core1``        9      no long nets              across the spine                           9460.2    118.0
+``u_core1`` to ``u_core2``        9      M7 (92%), M6              spine channel                              9293.9    80.4
+``u_core2`` to ``u_core3``        9      no long nets              across the spine                           9381.4    171.5
+``u_core3`` to ``u_core4``        9      M7 (93%), M6              spine channel                              9208.3    94.8
+``u_core4`` to ``u_core5``        9      no long nets              across the spine                           9383.0    169.9
+``u_core5`` to ``u_core6``        9      M7 (90%), M6              spine channel, some over the cores' edges  9169.6    154.8
+``u_core6`` to ``u_core7``        9      no long nets              across the spine                           9390.1    169.8
+``u_core7`` to ring head          9      M7 (95%), M6              spine channel                              7694.1    920.9
+================================  =====  ========================  =========================================  ========  =======
 
 The widths count data, valid and ready, and the egress hops also carry the
 4-bit waiting count. Each station-to-station row holds every path from the
@@ -90,16 +68,15 @@ from the south band up the spine to the cores' event pins. ``u_station3``
 reaches its pair's pins mostly on M3 and M4.
 
 The ring hop inside a pair joins the two cores' pins with a single top net and
-no top cell. OpenSTA finds no path through two hierarchical pins on one net, so
-flat-r1 gave these four hops no figure. Run flat-r2, on later layouts, times
-each hop from the sending core's pins to the receiving core's registers: about
-9.5 ns of setup at SS and 92 ps of hold at FF (*Flat timing of both levels*,
-section Segments).
+no top cell, so it has no long net and runs straight across the spine. It is
+timed from the sending core's pins to the receiving core's registers.
 
 Port registers
 --------------
 
-The clock arrival at the registers on each side of a hop is taken midway
+The table below is from run flat-r1 (commit 07d8e46), on earlier layouts;
+flat-r3 writes the same figures into its ``port_registers.txt``. The clock
+arrival at the registers on each side of a hop is taken midway
 between early and late, as sign-off takes it, in the same run. The core's own
 figures count only the core's registers and the top's only its own, so the
 skew across a hop is seen only here.
@@ -133,23 +110,20 @@ under 20 ps of skew. A register group is every register in the fan-out or
 fan-in of the hop's pins, so a group can include a register of the other
 level on the same net.
 
-Open points
------------
+Summary
+-------
 
-Flat setup at SS misses by 14.9 ps (TNS -234.7 ps) on the ingress ports into
-``u_station0``. In flat-r1 the port budget's reference was taken over the
-cores' registers too, and came out in ``u_core6``. Flat timing now takes it
-over the top's own registers, as sign-off does. On the later layouts of run
-flat-r2 that made the ingress miss 12 ps worse, not better, and the top's
-sign-off misses at the same gate enable (*Flat timing of both levels*). The
-platform's extraction rules hold one RC corner, so SS and FF read the same
-parasitics.
+Run flat-r3 meets setup and hold in both modes at both corners. The ingress
+ports into ``u_station0`` keep the least setup of the spine, because the paths
+end at clock-gate enables that are clocked well before the port budget's
+reference. The platform's extraction rules hold one RC corner, so SS and FF
+read the same parasitics.
 
 =========  ======  =============  =============  ============  ============
 Mode       Corner  Setup WNS ps   Setup TNS ps   Hold WNS ps   Hold TNS ps
 =========  ======  =============  =============  ============  ============
-func       SS      -14.9          -234.7         22.2          0.0
-func       FF      167.2          0.0            8.2           0.0
-shift      SS      84.1           0.0            27.0          0.0
-shift      FF      368.7          0.0            9.8           0.0
+func       SS      5.7            0.0            21.7          0.0
+func       FF      161.8          0.0            8.4           0.0
+shift      SS      118.5          0.0            21.7          0.0
+shift      FF      385.6          0.0            8.4           0.0
 =========  ======  =============  =============  ============  ============

@@ -191,3 +191,23 @@ Unchecked
   and the layout they came from was not rebuilt.
 * These layouts are the RTL freeze's (946e908). Changes to the core's grid made
   after it have not been timed flat.
+
+Run flat-r3: the final layouts
+------------------------------
+
+Run flat-r3 timed the layouts of commit 421234d, the ones of the recorded
+whole sign-off runs (the core's denser straps and constant-output ties, the
+top's spine trunk, new grid and clock gates without the DC variants), with the
+scripts of flat-r2. Every section of every session was read::
+
+    mode   corner  setup_wns  setup_tns  hold_wns  hold_tns
+    func   SS            5.7        0.0      21.7       0.0
+    func   FF          161.8        0.0       8.4       0.0
+    shift  SS          118.5        0.0      21.7       0.0
+    shift  FF          385.6        0.0       8.4       0.0
+    flat timing: met, every section read
+
+The ingress segment has +9.3 ps of setup at SS and +8.4 ps of hold at FF, the
+least of the spine. The top's own sign-off on the same layout gave +5.1 ps of
+setup and +3.3 ps of hold. The bus plan's segment table now comes from this
+run.
