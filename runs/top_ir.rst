@@ -22,7 +22,7 @@ bump feed points, VDD/VSS   1,782 / 1,005    2,772 / 2,613
 run                         tir_base         tir_1, tir_2
 ==========================  ===============  ===============
 
-Both layouts were built in this worktree from the same core and flow, and
+Both layouts were built in a separate build folder from the same core and flow, and
 differ only in the grid script. Each was measured with feed points written
 from its own M9 straps. The
 earlier measurement of the old grid (run kasai_nc.pir2, in the main build,
@@ -97,8 +97,8 @@ power and its DRC.
 The rows ``kasai_nc:power`` and ``kasai_nc:ir`` left the pending list, since
 nothing fails under them.
 
-In the main build
------------------
+On the final layouts
+-------------------
 
 On the final layouts of both levels (the core's 2.52 um straps and the top
 without DC clock gates, commit 421234d), run kasai_nc.pir3 gave 1.435% on VDD
@@ -107,8 +107,8 @@ top at 1,077 mW. The core's own run gave 0.391% and 0.371%, so the two levels
 add up to about 1.83% of the 3% in all. Slack, DRC and the rest on this
 layout are in *Whole sign-off runs*.
 
-Still open in the worktree runs
--------------------------------
+Still open in the earlier runs
+------------------------------
 
 * DRC of the new layout is not judged yet. The deck cuts the die into 533
   windows here and ran about four a minute with ``-j 4`` on a loaded machine
@@ -124,7 +124,7 @@ Still open in the worktree runs
 * Slack was not judged, because the top's tree is being reworked. The flow's
   final report gives setup WNS -46.1 ps (TNS -7,759 ps) and a worst hold path
   of +1.7 ps with the new grid, and WNS -736 ps (TNS -150,851 ps) for the old
-  grid rebuilt in the same worktree, so the tree's result swings widely with
+  grid rebuilt in the same folder, so the tree's result swings widely with
   small changes of the layout.
 * The spine's global-routing excess over the adjusted capacity (above) was
   there before and grew by about 15%.

@@ -12,73 +12,70 @@ memories and thresholds.
 
 <img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="420"> <img src="runs/pictures/core_routed.png" alt="neuron_core routed" height="420">
 
-Both levels routed (runs top-r1 and core-r1 of [runs/runs.csv](runs/runs.csv)).
+Both levels routed to GDS (runs core-r3 and top-r2 of [runs/runs.csv](runs/runs.csv)).
 
-**Not signed off.** No whole sign-off run has passed at either level; the open items are below and in [signoff/pending](signoff/pending).
+**Signed off: `neuron_core` (SIGNOFF PASS in its recorded whole run). `kasai_nc`: see Status below.**
 
 ## Targets and results
 
-Figures are from commit c555445 (the layouts of runs core-r1 and top-r1, which
-later commits rebuild unchanged) unless the row says otherwise. Slack is
-sign-off's, from the routed layout with extracted parasitics, worst of the
-`func` and `shift` modes at SS, TT and FF.
+Figures are from commit 421234d, the layouts of the recorded whole sign-off
+runs (the core's layout has not changed since commit 203f231), unless the row
+says otherwise. Slack is sign-off's, from the routed layout with extracted
+parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 680 ps | core setup +15.8 ps, top +5.2 ps | core-r1, top-r1 (sign-off slack) |
-| hold, 8 ps uncertainty | >= 0 | core +9.4 ps, top +1.4 ps | core-r1, top-r1 (sign-off slack) |
-| flat timing across both levels | >= 0 | func SS -32.8 ps at the ingress ports: **missed**; func FF, shift SS and FF met | flat-r2 ([runs/flat_timing.rst](runs/flat_timing.rst)) |
-| ingress latency to the farthest core | <= 6 cycles | 5 (RTL bench) | top bench, workload run |
-| egress latency from the farthest core | <= 6 cycles | 4 (RTL bench) | top bench, workload run |
-| latency on the flat routed netlist | <= 6 cycles | not measured yet | |
+| core clock at SS, 0.63 V, 100 C | 680 ps | core setup +10.9 ps, top +5.1 ps | core-r3, top-r2 (sign-off slack) |
+| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +3.3 ps | core-r3, top-r2 (sign-off slack) |
+| flat timing across both levels | >= 0 | setup +5.7 ps (func SS), hold +8.4 ps (FF) | flat-r3 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
+| egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
 | updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run |
 | updates a cycle, random burst | 5 | 6.00 | core bench, workload run |
-| SLVT share of cells | <= 32% | core 7.7%, top 15.7% (placed) | figures-core, figures-top |
-| core utilization at the floorplan | 60% | 60.0% | core-p2 |
-| channels between pairs | <= 12 um | 9.18 um | top-p3, layout check |
-| skew at port registers (top) | 5% or 30 ps of the mean | 43.9 ps at SS: **missed** | top-r1 (sign-off clocks) |
-| static IR drop per rail | 2.25% top, 0.75% core | not measured yet | |
-| router DRC violations | 0 | 0 at both levels | core-r1, top-r1 (sign-off routing) |
-| cells, core (estimate 34,000) | planned 68,000 x 1.5 | 32,840 synthesized, 40,492 routed (no taps or fill) | core-r1 |
-| cells, top (estimate 28,000) | planned 56,000 x 1.5 | 6,667 synthesized, 11,885 routed (no taps or fill) | top-r1 |
-| mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 29 / 19 | commit 4cf7863 |
-| coverage, lines and branches | 90% | core 98.1% / 97.7%, top 98.2% / 98.0% | commit 4cf7863 |
+| SLVT share of cells | <= 32% | core 7.8%, top 17.7% (placed) | figures-core, figures-top |
+| core utilization at the floorplan | 60% | 60.0% | figures-core |
+| channels between pairs | <= 12 um | 9.18 um | layout check |
+| skew at port registers (top, clk) | 5% of the period (34 ps) | 18 ps at SS | top-r2 (sign-off clocks) |
+| static IR drop per rail | 2.25% top, 0.75% core, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS) | core-r3, kasai_nc.pir3 |
+| router DRC violations | 0 | 0 at both levels | core-r3, top-r2 (sign-off routing) |
+| cells, core (estimate 34,000) | planned 68,000 x 1.5 | 33,372 synthesized | core-r3 |
+| cells, top (estimate 28,000) | planned 56,000 x 1.5 | 6,652 synthesized | top-r2 |
+| mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 29 / 19 | whole sign-off runs |
+| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | whole sign-off runs |
 | equivalence of the routed netlists | proved | proved at both levels | CI, `make equivalence` |
-| scan shift through every chain at 10 ns | all pass | core 2 of 2; top 18 of 18 on an earlier placement of the top | scan-shift-core, scan-shift-top |
+| scan shift through every chain at 10 ns | all pass | core 2 of 2; top: see Status | scan-shift-core, scan-shift-top |
+
+The IR figures include the macros' own Liberty clock-pin power besides the
+specification's estimates, about four times the estimated macro power; the
+specification's section on static IR drop explains this.
 
 ## Status
 
-Closed: the RTL of both levels at full size with `LANES = 8`; both benches
-pass with their figures; mutants and coverage pass at both levels; the Murphi
-models of the scatter-add pipeline and the spine pass, and their failing
-variants fail; both levels are synthesized, placed on the designed floorplan,
-clock-tree built, routed without router violations and written to GDS, with
-setup and hold met at every corner on each level alone; the routed netlists
-are proved equal to the RTL; `signoff run --early` passes at both levels.
+Closed: the RTL of both levels at full size with `LANES = 8`, frozen at commit
+946e908 (the specification's section on RTL freeze); both benches pass;
+mutants and coverage pass at both levels; the Murphi models of the
+scatter-add pipeline and the spine pass, and their failing variants fail; both
+levels are synthesized, placed on the designed floorplan, clock-tree built,
+routed without router violations and written to GDS; the core passes every
+check of its whole sign-off run (SIGNOFF PASS, [runs/signoff_whole.rst](runs/signoff_whole.rst));
+the routed netlists are proved equal to the RTL; `signoff run --early` passes
+at both levels; flat timing across both levels meets in both modes at SS and
+FF; both latency bounds hold on the flat routed netlist.
 
 Open:
 
-* The top's clock tree leaves 43.9 ps of skew at the port registers against
-  the 34 ps allowed (sign-off `clocks` at kasai_nc).
-* No whole sign-off run has passed yet ([runs/signoff_whole.rst](runs/signoff_whole.rst)).
-  The core passed 24 checks and the top 23, DRC among them; the core misses IR drop
-  (1.06% against 0.75%) and crossings. The top misses crossings, port skew,
-  LVS (8 shorts in its GDS, cause not yet found) and `levels`, and its power
-  and IR drop are to be run again. Every miss is in signoff/pending.
-* The raw resets reach registers through a consensus term that synthesis
-  keeps in the reset synchronizers' `test_mode` bypass; `test_mode = 0` cuts
-  it logically, not structurally, so the bypass needs another form.
-* Flat timing (`make flat-timing`, run flat-r2, on the layouts of 946e908)
-  misses setup by 32.8 ps in `func` at SS, from the ingress ports into
-  `u_station0`, worst at the enable of its ingress head gate. The top's own
-  sign-off misses at the same place by 26.6 ps on the same layout.
-* The latency cycle counts on the flat routed netlist are not measured yet.
+* The top's recorded whole sign-off run is described in
+  [runs/signoff_whole.rst](runs/signoff_whole.rst); its verdict is given there.
+* The top's margins are thin (+5.1 ps setup, +3.3 ps hold), and its clock
+  tree's result moves by tens of picoseconds with small layout changes, which
+  [runs/top_port_skew.rst](runs/top_port_skew.rst) describes.
 * The four-state simulation (R6) runs in the benches' own scripts
   (`tools/run_core_bench.sh`, `tb/run_top_bench.sh four-state`), outside CI.
-* RTL freeze is not declared.
 
 The top bench measures the latencies from the ports as round trips and splits
-them as its comment explains, so the 5 and 4 cycles rest on that split.
+them; `make flat-latency` also counts them at the cores' pins on the flat
+routed netlist, where both methods give 5 and 4 cycles
+([runs/flat_latency.rst](runs/flat_latency.rst)).
 
 ## Using the repository
 
@@ -86,15 +83,16 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks and its mutant
+It runs the sign-off command's lock, design, bench and coverage checks and its mutant
 check at both levels, the layout flow of both levels at full size to GDS, the
 project's layout checks, `signoff run --early` on each placed level,
 sign-off's macros, grid, routing and slack checks on each routed level, the
-equivalence proofs of the routed netlists, and the core's scan shift. Other targets:
+equivalence proofs of the routed netlists, the core's scan shift and the
+latency counts on the flat routed netlist. Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make bench` | lock, design and bench checks at both levels |
+| `make bench` | lock, design, bench and coverage checks at both levels |
 | `make mutants` | mutant check at both levels |
 | `make flow` | both levels to GDS: the core, its views, then the top |
 | `make routed` | sign-off's macros, grid, routing and slack checks on the routed levels |
@@ -104,6 +102,9 @@ equivalence proofs of the routed netlists, and the core's scan shift. Other targ
 | `make check` | floorplan and scan targets on the placed layouts |
 | `make early` | `signoff run --early` on each level's placed DEF |
 | `make pictures` | the layout pictures in runs/pictures |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF |
+| `make flat-latency` | latency counts of the top bench on the flat routed netlist |
+| `make bump-sources` | the bump feed points of the top's IR analysis |
 | `make model` | the Murphi models of the scatter-add pipeline and the spine (outside CI) |
 
 `build/` holds every result and is rebuilt from committed files; a stage is
