@@ -108,6 +108,41 @@ Other settings
   missed on 16 endpoints (-27.6 ps) and port skew failed at every corner.
   Neither was kept.
 
+Closing the ingress paths
+-------------------------
+
+Three later changes closed the top's setup on the final layouts.
+
+* The builder's ring clock tree had joined two buffers 634 um apart with one
+  wire (1.0 ns of slew, ``electrical`` failed). The trunk script now puts
+  repeaters on every ring clock wire longer than the tree's buffer distance
+  (27 of them).
+* The station lag went from 12 to 30 and then 20 ps. At 12 ps ``u_station0``
+  landed 15 ps before the mean and the gates' enables missed; at 30 ps it
+  landed 28 ps after it, and the ingress data paths took up to six hold
+  buffers, which then missed setup at SS by 11.2 ps.
+* The gates on those paths were DC variants of the kit's clock gate, with
+  about 60 ps of enable setup at SS against about 37 ps for the other gates of
+  their drive. The top's repairs may no longer choose them, and its routed
+  repair may trade more area for setup, since the top has more than ten times
+  its cells' area free.
+
+=====================  =============  ==================  ===================
+Run                    Setup SS, ps   Hold, ps            Port skew clk SS
+=====================  =============  ==================  ===================
+kasai_nc.check5        -10.0          (passes)            14.7 ps
+kasai_nc.check6        -11.2          +7.5                27.6 ps
+kasai_nc.check7        +2.4           +6.1                18.1 ps
+kasai_nc.check8        -18.1          +7.8                18.0 ps
+kasai_nc.check9        +5.1           +3.3                23.6 ps
+=====================  =============  ==================  ===================
+
+check8 is the new power grid of ``runs/top_ir.rst`` with the DC gates still
+allowed, and check9 the same layout without them, which is the layout of the
+recorded whole run.
+
+The remaining points below were written before these changes.
+
 Open
 ----
 

@@ -35,7 +35,7 @@ parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
 | SLVT share of cells | <= 32% | core 7.8%, top 17.7% (placed) | figures-core, figures-top |
 | core utilization at the floorplan | 60% | 60.0% | figures-core |
 | channels between pairs | <= 12 um | 9.18 um | layout check |
-| skew at port registers (top, clk) | 5% of the period (34 ps) | 18 ps at SS | top-r2 (sign-off clocks) |
+| skew at port registers (top, clk) | 5% of the period (34 ps) | 23.6 ps at SS | top-r2 (sign-off clocks) |
 | static IR drop per rail | 2.25% top, 0.75% core, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS) | core-r3, kasai_nc.pir3 |
 | router DRC violations | 0 | 0 at both levels | core-r3, top-r2 (sign-off routing) |
 | cells, core (estimate 34,000) | planned 68,000 x 1.5 | 33,372 synthesized | core-r3 |
