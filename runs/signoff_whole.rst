@@ -119,3 +119,34 @@ of the 17 rules that stock blocks break too are not judged), as did goals
   again since;
 * levels: the core's whole run is not PASS.
 * record: ``runs/signoff.csv`` has no row for the top yet.
+
+kasai_nc, run kasai_nc (whole, recorded): SIGNOFF PASS
+------------------------------------------------------
+
+The second whole run of the top, with ``--record`` and ``-j 6``, on the
+layout of commit 421234d (run top-r2), after the core's recorded run, took 66
+minutes, 55 of them DRC::
+
+    SIGNOFF PASS kasai_nc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+======================  ==========================  ==========================
+Check                   kasai_nc.whole              kasai_nc (recorded)
+======================  ==========================  ==========================
+crossings               700 unlisted, from rst_n    pass
+clocks, port skew clk   43.9 ps at SS               23.6 ps at SS (limit 34)
+lvs                     8 shorts                    0 shorts, 0 opens
+power                   ring clock at 2.5 ns        1,077 mW at the signed-off periods
+ir, VDD / VSS           not computed                1.435% / 1.419% (limit 2.25%)
+slack, setup / hold     +5.2 / +1.4 ps              +5.1 / +3.3 ps
+levels                  core not PASS               pass
+drc                     pass                        pass (533 of the die's windows)
+mutants                 29 of 30, 19 of 20          28 of 30, 19 of 20
+======================  ==========================  ==========================
+
+The fixes are recorded in ``runs/top_lvs.rst`` (shorts), ``runs/top_ir.rst``
+(bump feed points and grid) and ``runs/top_port_skew.rst`` (clock trunk, ring
+clock repeaters, clock gates). The worst setup path is the staged reset from
+``u_rst_sync`` to ``u_station1`` (+5.1 ps at SS), and the ingress paths into
+``u_station0``'s clock gates are within a few picoseconds of it, so the top's
+margins are thin.

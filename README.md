@@ -14,7 +14,7 @@ memories and thresholds.
 
 Both levels routed to GDS (runs core-r3 and top-r2 of [runs/runs.csv](runs/runs.csv)).
 
-**Signed off: `neuron_core` (SIGNOFF PASS in its recorded whole run). `kasai_nc`: see Status below.**
+**Signed off: SIGNOFF PASS at both levels** (`neuron_core` and `kasai_nc`, recorded whole runs of the layouts of commit 421234d; [runs/signoff_whole.rst](runs/signoff_whole.rst)).
 
 ## Targets and results
 
@@ -39,8 +39,8 @@ parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
 | static IR drop per rail | 2.25% top, 0.75% core, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS) | core-r3, kasai_nc.pir3 |
 | router DRC violations | 0 | 0 at both levels | core-r3, top-r2 (sign-off routing) |
 | cells, core (estimate 34,000) | planned 68,000 x 1.5 | 33,372 synthesized | core-r3 |
-| cells, top (estimate 28,000) | planned 56,000 x 1.5 | 6,652 synthesized | top-r2 |
-| mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 29 / 19 | whole sign-off runs |
+| cells, top (estimate 28,000) | planned 56,000 x 1.5 | 6,903 synthesized | top-r2 |
+| mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 28 / 19 | whole sign-off runs |
 | coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | whole sign-off runs |
 | equivalence of the routed netlists | proved | proved at both levels | CI, `make equivalence` |
 | scan shift through every chain at 10 ns | all pass | core 2 of 2; top: see Status | scan-shift-core, scan-shift-top |
@@ -56,16 +56,14 @@ Closed: the RTL of both levels at full size with `LANES = 8`, frozen at commit
 mutants and coverage pass at both levels; the Murphi models of the
 scatter-add pipeline and the spine pass, and their failing variants fail; both
 levels are synthesized, placed on the designed floorplan, clock-tree built,
-routed without router violations and written to GDS; the core passes every
-check of its whole sign-off run (SIGNOFF PASS, [runs/signoff_whole.rst](runs/signoff_whole.rst));
+routed without router violations and written to GDS; both levels pass every
+check of their whole sign-off runs (SIGNOFF PASS, [runs/signoff_whole.rst](runs/signoff_whole.rst));
 the routed netlists are proved equal to the RTL; `signoff run --early` passes
 at both levels; flat timing across both levels meets in both modes at SS and
 FF; both latency bounds hold on the flat routed netlist.
 
 Open:
 
-* The top's recorded whole sign-off run is described in
-  [runs/signoff_whole.rst](runs/signoff_whole.rst); its verdict is given there.
 * The top's margins are thin (+5.1 ps setup, +3.3 ps hold), and its clock
   tree's result moves by tens of picoseconds with small layout changes, which
   [runs/top_port_skew.rst](runs/top_port_skew.rst) describes.
