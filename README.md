@@ -43,7 +43,7 @@ parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
 | mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 28 / 19 | whole sign-off runs |
 | coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | whole sign-off runs |
 | equivalence of the routed netlists | proved | proved at both levels | CI, `make equivalence` |
-| scan shift through every chain at 10 ns | all pass | core 2 of 2 (final placement); top 18 of 18 on an earlier placement, the run on the final placement not finished at this commit | scan-shift-core, scan-shift-top |
+| scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 (final placements) | scan-shift-core, scan-shift-top |
 
 The IR figures include the macros' own Liberty clock-pin power besides the
 specification's estimates, about four times the estimated macro power; the
@@ -67,9 +67,6 @@ Open:
 * The top's margins are thin (+5.1 ps setup, +3.3 ps hold), and its clock
   tree's result moves by tens of picoseconds with small layout changes, which
   [runs/top_port_skew.rst](runs/top_port_skew.rst) describes.
-* The top's scan shift through every chain has passed on an earlier
-  placement only; the run on the final placement (`make scan-shift-top`) had
-  not finished when this commit was made.
 * The four-state simulation (R6) runs in the benches' own scripts
   (`tools/run_core_bench.sh`, `tb/run_top_bench.sh four-state`), outside CI.
 
