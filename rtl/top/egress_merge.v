@@ -56,7 +56,6 @@ module egress_merge #(
     wire        advance;
     wire        last_run;
     wire [63:0] next_data;
-    wire        main_clk;
 
     reg         main_valid;
     reg  [63:0] main_data;
@@ -173,20 +172,36 @@ module egress_merge #(
             main_valid <= advance | ~main_free;
     end
 
-    clock_gate u_main_gate (
-        .clk     (clk),
-        .enable  (advance),
-        .rst_n   (rst_n),
-        .scan_en (scan_en),
-        .gclk    (main_clk)
-    );
+    // On the cluster port the ready arrives too late for a clock gate, whose
+    // clock runs ahead of its registers, so the output register of station 0
+    // holds its flit through a multiplexer instead.
+    generate
+        if (INDEX == 0) begin : g_port_hold
+            always @(posedge clk) begin
+                if (!rst_n)
+                    main_data <= 64'd0;
+                else if (advance)
+                    main_data <= next_data;
+            end
+        end else begin : g_gated
+            wire main_clk;
 
-    always @(posedge main_clk) begin
-        if (!rst_n)
-            main_data <= 64'd0;
-        else
-            main_data <= next_data;
-    end
+            clock_gate u_main_gate (
+                .clk     (clk),
+                .enable  (advance),
+                .rst_n   (rst_n),
+                .scan_en (scan_en),
+                .gclk    (main_clk)
+            );
+
+            always @(posedge main_clk) begin
+                if (!rst_n)
+                    main_data <= 64'd0;
+                else
+                    main_data <= next_data;
+            end
+        end
+    endgenerate
 
     // waiting count passed down
     always @(posedge clk) begin

@@ -77,7 +77,8 @@ module ingress_fork #(
     endgenerate
 
     skid_buffer #(
-        .WIDTH (73)
+        .WIDTH     (73),
+        .PORT_SIDE (INDEX == 0)
     ) u_buffer (
         .clk       (clk),
         .rst_n     (rst_n),

@@ -4,7 +4,8 @@
 // held goes into the skid entry, and ready stays low while that entry is
 // full, so ready never depends on the output side within the cycle.
 module skid_buffer #(
-    parameter integer WIDTH = 64
+    parameter integer WIDTH     = 64,
+    parameter integer PORT_SIDE = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -28,6 +29,8 @@ module skid_buffer #(
     wire in_take;
     wire head_load;
     wire skid_load;
+    wire head_enable;
+    wire skid_enable;
     wire head_clk;
     wire skid_clk;
 
@@ -43,6 +46,20 @@ module skid_buffer #(
 
     // Only the valid bit waits for the output side. The skid data is written
     // with every flit taken, so its clock gate does not see the late ready.
+    //
+    // On a cluster port the input valid arrives too late for a clock gate,
+    // whose clock runs ahead of its registers. There each entry loads while it
+    // is free, whatever the input holds, and the valid bits alone say what the
+    // entries contain.
+    generate
+        if (PORT_SIDE != 0) begin : g_port_enable
+            assign head_enable = head_free;
+            assign skid_enable = ~skid_valid;
+        end else begin : g_load_enable
+            assign head_enable = head_load;
+            assign skid_enable = in_take;
+        end
+    endgenerate
 
     // entry state
     always @(posedge clk) begin
@@ -58,7 +75,7 @@ module skid_buffer #(
     // entry data
     clock_gate u_head_gate (
         .clk     (clk),
-        .enable  (head_load),
+        .enable  (head_enable),
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .gclk    (head_clk)
@@ -73,7 +90,7 @@ module skid_buffer #(
 
     clock_gate u_skid_gate (
         .clk     (clk),
-        .enable  (in_take),
+        .enable  (skid_enable),
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .gclk    (skid_clk)

@@ -2,13 +2,14 @@
 //
 // Station 0 stands in the south band, where its ingress and egress registers
 // are the cluster's port registers, and it takes the synchronized reset as it
-// is. Stations 1 to 3 stand beside their pairs and each registers the reset of
-// the station below, so that no reset or ready gating crosses more than one
-// hop in a cycle. Station k therefore enters and leaves reset k cycles after
-// station 0, which is safe because each side of a link gates its own valid or
-// ready.
+// is. Each station registers the reset that it passes up, and stations 1 to 3
+// register the one that they take, so that no reset or ready gating crosses
+// more than one hop in a cycle. Station k therefore enters and leaves reset
+// k + 1 cycles after station 0, which is safe because each side of a link
+// gates its own valid or ready.
 module station #(
-    parameter integer INDEX = 0
+    parameter integer INDEX    = 0,
+    parameter integer STATIONS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -59,7 +60,20 @@ module station #(
         end
     endgenerate
 
-    assign upward_rst_n = local_rst_n;
+    // The reset for the station above has a register of its own, so that the
+    // long hop is a two-pin wire and not a branch of this station's reset tree.
+    generate
+        if (INDEX < STATIONS - 1) begin : g_upward_reset
+            reg upward_rst_n_q;
+
+            always @(posedge clk)
+                upward_rst_n_q <= rst_n;
+
+            assign upward_rst_n = upward_rst_n_q;
+        end else begin : g_last_station
+            assign upward_rst_n = 1'b1;
+        end
+    endgenerate
 
     ingress_fork #(
         .INDEX (INDEX)
