@@ -126,7 +126,7 @@ TOP_ORFS_ROUTE := $(TOP_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
 TOP_ROUTED_CORE := $(TOP_CORE_ROUTED_LEF) $(TOP_CORE_ROUTED_LIB_SLOW) $(TOP_CORE_ROUTED_LIB_FAST)
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(TOP_ROUTED_CORE) \
     $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl top_geometry.tcl tree_prepare.tcl spine_trunk.tcl tree_repair.tcl)
-TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl \
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl $(TOP_SCRIPTS)/port_reference.tcl \
     $(TOOLS_DIR)/quiet_nets.tcl $(TOOLS_DIR)/routed_repair.tcl
 $(eval $(call top_content_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_content_stamp,route,$(TOP_ROUTE_INPUTS)))
@@ -152,7 +152,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
+# Detailed routing runs once without its repair, so that the register that the port budgets
+# count from can be picked on the routed layout, and again with it (flow/scripts/port_reference.tcl).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route POST_DETAIL_ROUTE_TCL=
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_SCRIPTS)/port_reference.tcl RUN_LOG_NAME_STEM=5_2_port_reference
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: $(TOP_RESULTS)/6_final.gds

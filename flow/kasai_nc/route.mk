@@ -17,7 +17,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_CORE_ROUTED_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_CORE_ROUTED_LIB_FAST)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired again on extracted wires after routing, with ROUTED_HOLD_MARGIN, and a hold
+# buffer put in before then is never taken out. With a margin of 10 ps here the ingress paths
+# came out of routing with 29 ps of hold in hand at FF and 8 ps short of setup at SS.
+export HOLD_SLACK_MARGIN = 0
 
 # Clock tree
 # The cores' views give the insertion delay inside them (max_clock_tree_path), which the tree
@@ -31,13 +34,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
     -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The builder's own trunk is replaced by one up the spine after the tree is built. u_station0
-# is set this many picoseconds after the mean at the slow corner, to give the ingress paths
-# into its clock gates some setup. These are estimates: targets of 12 and 30 ps landed 15 ps
-# before and 28 ps after the mean after routing. Later costs the ingress data paths hold
-# buffers, which then take their setup at the slow corner.
+# The builder's own trunk is replaced by the shortest one up the spine after the tree is built,
+# and every subtree is delayed to the cores' registers. u_station0 can be set this many
+# picoseconds after them at the slow corner; no cluster port reaches a clock gate any more, so
+# it is clocked with the rest.
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/scripts/spine_trunk.tcl
-export TRUNK_STATION_LAG = 20
+export TRUNK_STATION_LAG = 0
 export TREE_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
 
 # Routing
@@ -49,6 +51,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The routing stage keeps only its own variables, so the hook gets its values under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 6
-export ROUTED_SETUP_MARGIN = 15
-export ROUTED_KEPT_SETUP_MARGIN = 8
+export ROUTED_SETUP_MARGIN = 20
+export ROUTED_KEPT_SETUP_MARGIN = 12
 export ROUTED_RCX_RULES = $(RCX_RULES)

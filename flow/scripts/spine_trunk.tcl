@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set ::trunk_geometry [strip_geometry]
 set ::trunk_clock clk
-set trunk_cell BUFx12_ASAP7_75t_L
+# The trunk's stages are the fastest buffer of the kit for the trunk's wire: over eleven
+# stages, BUFx16f in SLVT reached the top band 125 ps sooner than BUFx12 in LVT (estimates).
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set pad_cell BUFx4_ASAP7_75t_L
 
 # Pair bands
@@ -54,6 +56,16 @@ proc trunk_net_bands {net} {
     return $bands
 }
 
+# A leaf net of the builder can take sinks of two bands. Its buffer then roots a subtree.
+proc trunk_drives_sinks {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![trunk_is_buffer [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Subtrees of one band each
 # Walks down from the clock's port to the first buffers whose nets reach a single band. The
 # buffers above them are the builder's trunk; a sink on that trunk would lose its clock.
@@ -70,6 +82,8 @@ proc trunk_subtrees {net} {
         set output [[$inst findITerm Y] getNet]
         if {[llength [trunk_net_bands $output]] == 1} {
             lappend roots {*}[trunk_local_roots $inst]
+        } elseif {[trunk_drives_sinks $output]} {
+            lappend roots $inst
         } else {
             lappend ::trunk_upper $inst
             lappend roots {*}[trunk_subtrees $output]
@@ -81,6 +95,9 @@ proc trunk_subtrees {net} {
 # A subtree's own long wires lead from the builder's trunk to its sinks, so the walk goes on
 # down through buffers that drive only buffers, while one of these lies further off than a
 # quarter of the longest way between cells.
+# A buffer that drives a single buffer is a delay of the builder's, which balanced the subtree
+# against its own long trunk, so the walk also goes on through those, and through every buffer
+# above a core's clock pin, which should come as early as the trunk allows.
 proc trunk_local_roots {inst} {
     set reach [expr {$::env(CTS_BUF_DISTANCE) / 4.0 * [[ord::get_db_block] getDefUnits]}]
     lassign [$inst getLocation] x y
@@ -100,7 +117,7 @@ proc trunk_local_roots {inst} {
         }
         lappend loads $load
     }
-    if {!$far} {
+    if {!$far && [llength $loads] > 1 && ![trunk_cores_only $inst]} {
         return [list $inst]
     }
     lappend ::trunk_upper $inst
@@ -117,6 +134,74 @@ proc trunk_arrival {inst} {
 
 proc trunk_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Clock pins below a subtree root, through buffers, inverters and clock gates, each with a flag
+# that marks a core's clock pin
+proc trunk_sinks {inst} {
+    set sinks {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            set master_name [$master getName]
+            if {[regexp {^(BUF|HB|INV)} $master_name]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master_name]} {
+                set gated [[$load findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend pending $gated
+                }
+            } else {
+                lappend sinks [list "[$load getName]/[[$iterm getMTerm] getName]" [$master isBlock]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc trunk_cores_only {inst} {
+    foreach sink [trunk_sinks $inst] {
+        if {![lindex $sink 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc trunk_drives_core {inst} {
+    foreach sink [trunk_sinks $inst] {
+        if {[lindex $sink 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Mean of the shortest and longest clock paths inside the core, at the smallest input slew of
+# its slow view
+proc trunk_core_insertion {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    if {![regexp -indices "pin\\(\"?$::trunk_clock\"?\\)" $text found]} {
+        utl::error FLW 22 "No pin $::trunk_clock in $liberty"
+    }
+    set start [lindex $found 0]
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp -start $start "timing_type : $kind;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[0-9.\]+)" \
+                $text match first]} {
+            utl::error FLW 23 "No $kind for $::trunk_clock in $liberty"
+        }
+        lappend paths $first
+    }
+    return [trunk_mean $paths]
 }
 
 # Mean arrival at the registers of the clock, in all and in u_station0
@@ -147,73 +232,70 @@ set subtrees [trunk_subtrees $root_net]
 # Before the trunk
 estimate_parasitics -placement
 lassign [trunk_register_means] tree_mean tree_station station_share
-set target {}
-foreach inst $subtrees {
-    dict set target [$inst getName] [trunk_arrival $inst]
-}
 puts [format "Tree: %d subtrees under %d trunk buffers; registers at %.1f ps, u_station0 at %.1f" \
     [llength $subtrees] [llength $::trunk_upper] $tree_mean $tree_station]
 
 # Trunk
-# Buffers run up the middle of the spine from the south band, no further apart than the tree's own.
+# A binary tree up the middle of the spine: a line from the south band to the strip's middle,
+# two branches from there to the points between bands 0 and 1 and between bands 2 and 3, and
+# two more from each of those to the bands' middles. Every band then gets its clock through
+# the same number of stages and the same length of wire, so that a routed wire that is slower
+# than estimated moves every band alike. The buffers of each run are no further apart than the
+# tree's own.
+proc trunk_run {feed from_y to_y x name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster $::trunk_cell]
+    set stages [expr {max(1, int(ceil(abs($to_y - $from_y) / $::env(CTS_BUF_DISTANCE))))}]
+    set step [expr {($to_y - $from_y) / $stages}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master "clock_${name}_buffer_$stage"]
+        set net [odb::dbNet_create $block "clock_${name}_net_$stage"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round(($from_y + $stage * $step) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set feed $net
+    }
+    return $feed
+}
+
+set ::trunk_cell $trunk_cell
 set spine_x [expr {[dict get $::trunk_geometry west_x] + [dict get $::trunk_geometry core_w] + [dict get $::trunk_geometry spine] / 2.0}]
 set bottom [expr {[dict get $::trunk_geometry band] / 2.0}]
-set top $bottom
-foreach inst $subtrees {
-    lassign [$inst getLocation] x y
-    set top [expr {max($top, double($y) / $dbu)}]
+set half_core [expr {[dict get $::trunk_geometry core_h] / 2.0}]
+set middles {}
+foreach pair_y [dict get $::trunk_geometry pair_y] {
+    lappend middles [expr {$pair_y + $half_core}]
 }
-set stages [expr {max(1, int(ceil(($top - $bottom) / $::env(CTS_BUF_DISTANCE))))}]
-set step [expr {($top - $bottom) / $stages}]
+set strip_middle [expr {([lindex $middles 1] + [lindex $middles 2]) / 2.0}]
+set low_split [expr {([lindex $middles 0] + [lindex $middles 1]) / 2.0}]
+set high_split [expr {([lindex $middles 2] + [lindex $middles 3]) / 2.0}]
+
 set master [[ord::get_db] findMaster $trunk_cell]
-set feed $root_net
-set trunk_nets {}
-for {set stage 0} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $master "clock_trunk_buffer_$stage"]
-    set net [odb::dbNet_create $block "clock_trunk_net_$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($spine_x * $dbu)}] [expr {round(($bottom + $stage * $step) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend trunk_nets $net
-    set feed $net
-}
+set port_buffer [odb::dbInst_create $block $master clock_trunk_buffer_0]
+set port_net [odb::dbNet_create $block clock_trunk_net_0]
+$port_net setSigType CLOCK
+[$port_buffer findITerm A] connect $root_net
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation [expr {round($spine_x * $dbu)}] [expr {round($bottom * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+set trunk_net [trunk_run $port_net $bottom $strip_middle $spine_x trunk]
+set low_net [trunk_run $trunk_net $strip_middle $low_split [expr {$spine_x - 2.0}] low]
+set high_net [trunk_run $trunk_net $strip_middle $high_split [expr {$spine_x + 2.0}] high]
+set band_nets [list \
+    [trunk_run $low_net $low_split [lindex $middles 0] [expr {$spine_x - 4.0}] band0] \
+    [trunk_run $low_net $low_split [lindex $middles 1] [expr {$spine_x + 4.0}] band1] \
+    [trunk_run $high_net $high_split [lindex $middles 2] [expr {$spine_x - 4.0}] band2] \
+    [trunk_run $high_net $high_split [lindex $middles 3] [expr {$spine_x + 4.0}] band3]]
 
-# Return for band 0
-# Wires are as slow at the fast corner as at the slow one and cells are not, so a band that is
-# fed through cells alone comes early at the fast corner. Band 0 is therefore fed from a return
-# line that leaves the trunk halfway up to the registers' mean height, so that its clock passes
-# about as much wire as the mean register's.
-set fold_y [expr {([trunk_mean $::trunk_sink_y] / $dbu + $bottom) / 2.0}]
-set fold_stage [expr {max(1, min($stages, int(round(($fold_y - $bottom) / $step))))}]
-set return_x [expr {$spine_x + 2.0}]
-set feed [lindex $trunk_nets [expr {$fold_stage - 1}]]
-set return_nets {}
-for {set stage $fold_stage} {$stage >= 0} {incr stage -1} {
-    set buffer [odb::dbInst_create $block $master "clock_return_buffer_$stage"]
-    set net [odb::dbNet_create $block "clock_return_net_$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($return_x * $dbu)}] [expr {round(($bottom + $stage * $step) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set return_nets [linsert $return_nets 0 $net]
-    set feed $net
-}
-
-# Each subtree hangs on the trunk or return net that runs past it.
+# Each subtree hangs on the tap of its band.
 foreach inst $subtrees {
     lassign [$inst getLocation] x y
-    set height [expr {(double($y) / $dbu - $bottom) / $step}]
-    if {[trunk_band $y] == 0} {
-        set net [lindex $return_nets [expr {min($fold_stage, max(0, int(ceil($height))))}]]
-    } else {
-        set net [lindex $trunk_nets [expr {min($stages, max(0, int(floor($height))))}]]
-    }
     set input [$inst findITerm A]
     $input disconnect
-    $input connect $net
+    $input connect [lindex $band_nets [trunk_band $y]]
 }
 
 # The builder's trunk now drives nothing.
@@ -225,29 +307,45 @@ foreach inst [lreverse $::trunk_upper] {
 global_connect
 
 # Delays
-# Every subtree comes earlier by the same time, so the builder's balance stands, except that the
-# subtrees of band 0 also move, so that u_station0's registers come TRUNK_STATION_LAG after the
-# mean at the slow corner.
+# The trunk itself is as short as the strip allows. Every subtree is then delayed until its
+# registers come at one time, the arrival of the latest subtree, where a core counts at its
+# pin plus the mean of its view's shortest and longest clock paths inside, so that the
+# stations are clocked with the cores' own registers. u_station0 can be set
+# TRUNK_STATION_LAG after that time.
 estimate_parasitics -placement
-set offset [expr {($tree_station - $tree_mean - $::env(TRUNK_STATION_LAG)) / (1.0 - $station_share)}]
-set gain {}
+set core_insertion [trunk_core_insertion $::env(TOP_CORE_ROUTED_LIB_SLOW)]
+set finish {}
+set latest 0.0
 foreach inst $subtrees {
     set name [$inst getName]
-    lassign [$inst getLocation] x y
-    if {[trunk_band $y] == 0} {
-        dict set target $name [expr {[dict get $target $name] - $offset}]
+    set arrivals {}
+    foreach sink [trunk_sinks $inst] {
+        lassign $sink pin is_core
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$is_core} {
+            set arrival [expr {$arrival + $core_insertion}]
+        }
+        lappend arrivals $arrival
     }
-    lappend gain [expr {[dict get $target $name] - [trunk_arrival $inst]}]
+    set mean [trunk_mean $arrivals]
+    dict set finish $name $mean
+    lassign [$inst getLocation] x y
+    puts [format "Subtree %s: band %d, %d sinks, cores %d, root at %.1f ps, registers at %.1f" \
+        $name [trunk_band $y] [llength $arrivals] [trunk_drives_core $inst] [trunk_arrival $inst] $mean]
+    set latest [expr {max($latest, $mean)}]
 }
-set shift [tcl::mathfunc::min {*}$gain]
 set pads 0
 foreach inst $subtrees {
     set name [$inst getName]
-    set aim [expr {[dict get $target $name] - $shift}]
+    lassign [$inst getLocation] x y
+    set lag 0.0
+    if {[trunk_band $y] == 0 && ![trunk_drives_core $inst]} {
+        set lag $::env(TRUNK_STATION_LAG)
+    }
+    set aim [expr {[trunk_arrival $inst] + $latest + $lag - [dict get $finish $name]}]
     set step_delay 0.0
     while {$aim - [trunk_arrival $inst] > $step_delay / 2.0} {
         set before [trunk_arrival $inst]
-        lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/A] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name clock_pad -net_name clock_pad_net
@@ -258,8 +356,8 @@ foreach inst $subtrees {
 }
 global_connect
 lassign [trunk_register_means] trunk_mean trunk_station station_share
-puts [format "Trunk: %d stages %.1f um apart, return from %.1f um, %d pads; registers at %.1f ps (%.1f earlier), u_station0 at %.1f" \
-    [expr {$stages + 1}] $step [expr {$bottom + $fold_stage * $step}] $pads $trunk_mean [expr {$tree_mean - $trunk_mean}] $trunk_station]
+puts [format "Trunk: middle at %.1f um, splits at %.1f and %.1f um, %d pads; registers aimed at %.1f ps (core insertion %.1f); registers at %.1f ps (%.1f earlier), u_station0 at %.1f" \
+    $strip_middle $low_split $high_split $pads $latest $core_insertion $trunk_mean [expr {$tree_mean - $trunk_mean}] $trunk_station]
 
 # Ring clock repeaters
 # The builder's ring clock tree can still join buffers that stand hundreds of microns apart
