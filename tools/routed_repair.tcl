@@ -7,7 +7,10 @@
 # The port paths of the first station leave little room between setup and hold, and a
 # repair that aims at both margins at once stalls. Setup is repaired with its margin first,
 # then hold is given more in a second call that keeps a smaller setup margin.
-set extraction [list -ext_model_file $::env(ROUTED_RCX_RULES)]
+#
+# Extraction is exact on every net, as sign-off's is, rather than laypnr's quick pricing of most
+# nets, since the ingress paths leave only a few picoseconds between setup and hold.
+set extraction [list -ext_model_file $::env(ROUTED_RCX_RULES) -exact]
 
 # The top is mostly cores, with more than ten times its cells' area free, so area is cheap here.
 # At the default trade the repair stopped a few picoseconds short on the ingress paths into
