@@ -420,9 +420,10 @@ access already handed to it completes there with its result dropped. A packet
 that reaches the core while that earlier access is still open (a clear takes
 longer than the minimum ring reset) returns busy and does nothing.
 
-In the top, ``u_station1`` to ``u_station3`` take the core-clock reset
-through one more register per station, so station k enters and leaves reset
-k cycles after ``u_station0``, whose registers drive the ports. These stages
+In the top, each station passes the core-clock reset up through a register
+of its own, and ``u_station1`` to ``u_station3`` register it once more for
+their own logic, so station k (k of 1 to 3) enters and leaves reset k + 1
+cycles after ``u_station0``, whose registers drive the ports. These stages
 keep the reset path to each station within one clock period; ``test_mode``
 does not bypass them.
 

@@ -364,7 +364,13 @@ source field at 0 and its station fills it in.
 Each hop is registered in both directions through a two-entry skid buffer
 with a registered ready, so no ready signal crosses more than one hop. The
 skid buffers' data registers sit behind clock gates and are written on every
-handover. Unlike other wide data registers, they reset to 0.
+handover. Unlike other wide data registers, they reset to 0. The exception is
+``u_station0``, whose port-side entries take the ports' late valid and ready.
+Its two ingress entries load whenever they are free, whatever the port holds,
+and its egress output register holds its flit through a multiplexer, so that
+no port reaches a clock gate's enable. The gate's clock runs one or two
+buffers ahead of its registers, and the ingress paths into those enables were
+the top's worst setup paths at SS.
 
 Ingress fork
 ~~~~~~~~~~~~
@@ -557,15 +563,18 @@ through which the raw reset reached every register past the synchronizer even
 with ``test_mode`` low.
 
 At the top, the core-clock reset climbs the spine one station a cycle.
-``u_station0`` takes the synchronizer's output, and each station above
-registers the reset of the station below, so ``u_station(k)`` enters and
-leaves reset k cycles after ``u_station0``. This keeps the reset to one
-registered hop a cycle, as for the buses. Each station gates the valids and
+``u_station0`` takes the synchronizer's output. Each station passes the reset
+up through a register whose only load is the station above, so that each hop
+is a two-pin wire rather than a branch of a station's reset tree, and each
+station above registers what it receives once more for its own logic. So
+``u_station(k)`` (k of 1 to 3) enters and leaves reset k + 1 cycles after
+``u_station0``. This keeps the reset to one registered hop a cycle, as for the
+buses. Each station gates the valids and
 readies that face its cores with its own stage. The stage registers are
 ordinary flops on chain 16, and ``test_mode`` does not bypass them. The
 ports see no difference, because ``u_station0`` holds the port registers. The
 cores take ``rst_n`` from the port and synchronize it themselves, so
-``u_station3`` enters and leaves reset about three cycles after its cores.
+``u_station3`` enters and leaves reset about four cycles after its cores.
 
 Registers reset synchronously because ASAP7 has no scan flop with an
 asynchronous reset. Only control registers (valid bits, counters and state)
