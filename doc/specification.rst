@@ -1050,11 +1050,33 @@ holds the placed design to the floorplan and scan targets.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of both levels is frozen at commit 946e908, the last change being the
-reset synchronizer's bypass cell. At that commit the benches pass at both
-levels on the RTL, the core's whole sign-off run passed its bench, gate-level
-simulation from every start, coverage (794 of 794 lines and 327 of 327
-branches outside the listed exclusions)
-and mutants, and CI runs coverage from then on. A later change to the RTL
-needs a reason from a report, a review or a failing test, and is recorded with
-that reason in this section.
+The RTL of both levels was first frozen at commit 946e908, the last change
+being the reset synchronizer's bypass cell. At that commit the benches passed
+at both levels on the RTL, and the core's whole sign-off run passed its bench,
+gate-level simulation from every start, coverage (794 of 794 lines and 327 of
+327 branches outside the listed exclusions) and mutants. CI runs coverage from
+then on. A later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded here.
+
+The top's RTL changed once since, at commit ced5766, which is the freeze now.
+The core's RTL is unchanged.
+
+* Station 0's ingress entries load whenever they are free, and its egress
+  output register holds through a multiplexer instead of a clock gate. The
+  reason was the sign-off timing report of the recorded top (run top-r2). The
+  ingress ports reached the enables of the skid-entry clock gates in the same
+  cycle, and those gates' clocks run one or two buffers ahead of their
+  registers, so these were the top's worst setup paths and moved by tens of
+  picoseconds between rebuilds (``runs/top_port_skew.rst``).
+* Each station passes the core-clock reset up through a register of its own.
+  The same report showed the hop from ``u_rst_sync`` to ``u_station1`` between
+  -6.5 and +94 ps between rebuilds, because it hung on the reset tree of
+  ``u_station0``.
+
+On commit ced5766 the cluster bench passes its nine runs in the two-state and
+the four-state simulator, and sign-off's checks of the top pass for the bench,
+gate-level simulation from every start (18 runs), coverage (879 of 879 lines
+and 376 of 376 branches outside the listed exclusions), equivalence,
+crossings, structure and LVS. The mutant check caught 28 of 30 and 19 of 20
+(``runs/mutants.rst``). The run records of the change are
+``runs/top_clock_tree.rst`` and the closing run.
