@@ -14,9 +14,9 @@ spine, are merged at each station and leave on the south edge. A byte-wide
 register ring at 100 MHz, daisy-chained through the eight cores, loads the
 memories and thresholds.
 
-The kit is ASAP7 and the core clock is 680 ps at SS, 0.63 V and 100 C. At the
-first synthesis of each level the cluster has about 269,000 cells (eight cores
-of 32,840 and a top of 6,613) and 120 SRAM macros. What is seen at the ports
+The kit is ASAP7 and the core clock is 680 ps at SS, 0.63 V and 100 C. As
+synthesized, the cluster has 273,980 cells (eight cores of 33,372 and a top of
+7,004) and 120 SRAM macros, and as placed and routed it has 346,966 cells. What is seen at the ports
 and registers (flit formats, the function of a core, memory layouts, ring
 packets, registers, resets and the integration contract) is given in
 *Kasai-NC interface*. This document explains how the design does it and
@@ -529,14 +529,39 @@ corner (SS, 0.63 V, 100 C) and the fast corner, with extracted parasitics and
 Each level builds its own tree for each clock. The hop from a station's
 register to a core's input register runs between the two levels, so the top's
 tree is balanced against the insertion delay of the core's tree, and skew at
-the port registers is checked by sign-off.
+the port registers is checked by sign-off. The core's views carry its
+insertion delay at their clock pins (a mean of 259 ps at SS on the routed
+core).
+
+The top's ``clk`` tree is a binary trunk of ``BUFx16f`` buffers up the middle
+of the spine. One run goes from the south band to the middle of the strip, two
+go from there to the points between pairs 0 and 1 and between pairs 2 and 3,
+and one goes from each of those to the middle of each pair. Every band gets its
+clock through the same stages and the same length of wire, so a routed wire
+that is slower than its estimate moves every band alike. Below the trunk, each
+subtree is padded until its registers come at the time of the latest
+subtree. A core counts at its clock pin plus the mean of its view's shortest
+and longest clock paths (239 ps at SS), so the stations are clocked with the
+cores' own registers, and the cores' clock pins of pair 3 set that time. A
+straight trunk from the port had put pair 3 some 80 ps later after routing
+than estimated.
+
+The port budgets count from a reference register at the mean clock arrival,
+and every stage after the tree carries that register in its constraints. A
+register picked on the placement's estimates lay 27 ps before the routed mean,
+so the repairs saw the port paths 27 ps better in setup than sign-off did. The
+flow therefore routes twice. The register is picked on the first, unrepaired
+routes, and the second run, whose routes are the same, repairs against it.
+On run t9 (commit a9f42aa) the mean clock arrival at the top's registers is
+724 ps at SS, 582 ps at TT and 503 ps at FF, and port skew is at most 20.9 ps
+against a limit of 34 ps. The run record is ``runs/top_clock_tree.rst``.
 
 Wide register groups whose load follows a stage valid sit behind clock gates
 (``ICGx1_ASAP7_75t_R``, behind a wrapper). The gate takes ``scan_en`` on its
 test enable, and the wrapper ORs the synchronized reset into the enable so that
 registers behind a gate see the reset edges even when their enable is low or
-unknown. The first placement of the core has 50 clock gates, and the top's
-stand-in run has 24.
+unknown. The routed core has 50 clock gates, and the routed top of run t9
+has 23.
 
 Inside each core the ring domain hands an access to the core domain by the
 request and acknowledge handshake with held data, through two-stage
@@ -592,21 +617,21 @@ The design has full scan. All registers are on scan chains except the
 synchronizers. No chain mixes the two clock domains, so each core has a
 core-clock chain and a ring-clock chain, the top has one of each, and the top
 has 18 chains in all. The chains are stitched in the layout, which fixes their
-order and lengths, and the lengths so far are given in *Kasai-NC integration
-notes*, section Scan chains. Both clocks shift at 100 MHz, with ``scan_en``
+order and lengths, and the lengths are given in *Kasai-NC integration notes*,
+section Scan chains. Both clocks shift at 100 MHz, with ``scan_en``
 also holding the clock gates open.
 
 Floorplan
 ---------
 
-The strip is 230 um wide, fixed between the neighboring clusters on the east
-and west, with the NoC router to the south. A band of about 20 um on the south
-edge holds ``u_station0``, the ring head and the reset synchronizers, next to
-the ports. Above it the four pairs stand with channels of 10 um between them.
-The spine between the west and east columns is 30 um wide, and holds
-``u_station1`` to ``u_station3`` and the repeaters of the spine buses. Each
-core is 100 x 263 um, with all its pins on the spine side, and the strip is
-about 1,100 um tall. ``u_core(2k)`` is placed as drawn and ``u_core(2k+1)``
+The strip is 230.904 um wide, fixed between the neighboring clusters on the
+east and west, with the NoC router to the south, and 1,108.35 um tall. A band
+of 21.6 um on the south edge holds ``u_station0``, the ring head and the reset
+synchronizers, next to the ports. Above it the four pairs stand with channels
+of 11.07 um between them. The spine between the west and east columns is
+30.032 um wide, and holds ``u_station1`` to ``u_station3`` and the repeaters of
+the spine buses. Each core is 100 x 263.25 um, with all its pins on the spine
+side. ``u_core(2k)`` is placed as drawn and ``u_core(2k+1)``
 mirrored, so the same edge faces the spine.
 
 Inside the west core (the east one is its mirror), three synapse macros
@@ -646,13 +671,14 @@ over the core area at the floorplan. The macros of one core take
 * 8 x 8.36 x 28.0 = 1,872.6 um2 (banks),
 * 1 x 16.72 x 21.6 = 361.2 um2 (last sent),
 
-which is 9,256 um2. The first synthesis of the core gives 32,840 cells of
-5,176 um2, which is 6,047 um2 once each flop is counted at the size of its
-scan twin, as it will be placed. At 60% the core needs
-(9,256 + 6,047) / 0.60 = 25,506 um2. The strip allows 100 um of width for each
+which is 9,256 um2. The synthesis of the core at RTL freeze gives 33,372
+cells, which take 6,064 um2 once each flop is counted at the size of its scan
+twin, as it will be placed. At 60% the core needs
+(9,256 + 6,064) / 0.60 = 25,533 um2. The strip allows 100 um of width for each
 core, and the core area keeps 1.08 um on each side, so it is 97.84 um wide
-and must be 25,506 / 97.84 = 260.7 um tall, which rounds up to 966 rows of
-0.27 um, or 260.82 um. The outline is 100 x 262.98 um.
+and must be 25,533 / 97.84 = 260.97 um tall, which rounds up to 967 rows of
+0.27 um, or 261.09 um. The outline is 100 x 263.25 um. The first synthesis
+(32,840 cells, 6,047 um2) had given one row less, 100 x 262.98 um.
 
 The plan had 100 x 230 um, from an estimate of 34,000 cells at about 0.13 um2
 each (4,384 um2). The cell count came out close to the estimate, but the cells
@@ -662,7 +688,7 @@ accounts for about 28 um and the margins for the rest. The first placement of th
 measured a utilization of 0.600 at the floorplan and 0.611 after placement.
 
 The column of three synapse macros takes 3 x 84.0 + 2 x 2.16 = 256.3 um of
-the 260.82 um core height, so the floorplan script stops if a later synthesis
+the 261.09 um core height, so the floorplan script stops if a later synthesis
 shrinks the core by about 2% or more. The first placement with the plan's two
 columns of two overflowed in global routing by 15,974 tracks (15% of the die
 over capacity, up to 211%), 13,000 of them around the inner column, because
@@ -674,19 +700,34 @@ records).
 Strip and channels
 ~~~~~~~~~~~~~~~~~~
 
-The strip is two cores and the spine wide, 2 x 100 + 30 = 230 um. Its height
-is the south band, four pairs and three channels, about
-20 + 4 x 263 + 3 x 10 = 1,102 um, which is about 4.8 times the width. The
-plan's 230 um core gave 970 um. The channels between the pairs carry no
-planned signal route, and 10 um keeps them 2 um inside the specification's
-limit of 12 um.
+The strip is two cores and the spine wide, 2 x 100 + 30 = 230 um, and its
+height is the south band, four pairs and three channels. The cores stand on a
+grid of 0.432 x 2.16 um, so that their pins fall on the top's tracks, and the
+flow asks for a spine of 30 um, a band of 20 um and channels of 10 um, which
+the grid rounds up. The channels between the pairs carry no planned signal
+route, and they stay inside the specification's limit of 12 um. The plan's
+230 um core gave 970 um.
 
-The top flow has so far run on a stand-in core view of 100 x 236.25 um, so its
-figures are estimates, to be redone on the real core views. On that run the
-die is 230.904 x 997.110 um, with the cores on a grid of 0.432 x 2.16 um,
-the west cores at x = 0.432 um, the east cores at x = 130.464 um and a spine
-of 30.032 um. The south band is 21.6 um, the pairs stand at y = 21.6, 267.84,
-514.08 and 760.32 um (a pitch of 246.24 um), and the channels are 9.99 um.
+The final layouts give the figures below (run t9, commit a9f42aa, and the
+routed core of run core-r3).
+
+=============================  ==============================================
+Figure                         Value
+=============================  ==============================================
+die                            230.904 x 1108.350 um, 4.80 times as tall as
+                               wide
+core                           100 x 263.25 um
+west cores (R0)                x = 0.432 um
+east cores (MY)                x = 130.464 um
+spine                          30.032 um
+south band                     21.6 um
+pairs                          y = 21.60, 295.92, 570.24 and 844.56 um, a
+                               pitch of 274.32 um
+channels                       11.07 um
+north margin                   0.54 um
+=============================  ==============================================
+
+The height is 21.6 + 4 x 263.25 + 3 x 11.07 + 0.54 = 1,108.35 um.
 
 The width of the spine is the team's choice. Between pair 0 and pair 1 it
 carries the ingress bus (64 data bits, valid and ready), the egress bus (64 data
@@ -698,58 +739,75 @@ the taps of ``u_station0`` to pair 0, four buses of 66 wires, and holds about
 segments use well under half of them, and the lowest must spread over the
 cores' spine-side edges, which the cores leave free above M5. The width also
 holds the stations and the repeaters, and is checked by the top's global
-route. On the stand-in run the global-route probe left 19 tracks of overflow.
+route. On run t9 global routing left 578 gcell edges over their adjusted
+capacity by 579 tracks, every one of them with free tracks, and the router
+ended with no violations.
 
 Hop lengths
 ~~~~~~~~~~~
 
-Each station stands level with the middle of its pair, with the cores' event
-pins gathered at the same height on the spine-side edge. ``u_station0`` and
-the ring head stand in the south band, and ``u_station1`` to ``u_station3``
-are placed in regions 80 um tall centred on their pairs.
+``u_station0`` and the ring head stand in the south band, and ``u_station1``
+to ``u_station3`` are placed in regions 80 um tall centred on their pairs. The
+placer puts each station's registers in the lower part of its region, 24 to
+31 um below the middle of the pair. A core's event input pins lie 184 to 214 um
+above its south edge and its event output pins 29 to 56 um above it, on the
+spine-side edge, so both cores of a pair have them at the same height.
+
+The placed lengths below are from run t9 (commit a9f42aa). A station hop is
+the Manhattan distance between the centroids of the two stations' registers.
+A hop to a pair's pins runs from the centroid of the fork's registers to the
+middle of the event input pins, or from the merge's registers to the middle of
+the event output pins, and its range covers the two cores. A ring hop runs
+between the middles of the cores' ring pins and the ring head's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 44 22 34
 
    * - Hop
      - Planned
-     - Stand-in placement
+     - Placed, run t9
    * - ports to ``u_station0``
      - within the band
      - within the band
    * - ``u_station0`` to ``u_station1``
      - 370 um
-     - 344 um
+     - 381 um
    * - ``u_station1`` to ``u_station2``
      - 240 um
-     - 254 um
+     - 281 um
    * - ``u_station2`` to ``u_station3``
      - 240 um
-     - 235 um
+     - 271 um
    * - ``u_station0`` to the pins of pair 0
      - 125 um
-     -
+     - 213 to 229 um to the input pins, 59 to 67 um to the output pins
    * - ``u_station1`` to ``u_station3`` to the pins of their pair
      - 15 um plus the pin spread
+     - 92 to 116 um to the input pins, 67 to 77 um to the output pins
+   * - ring, ring head to ``u_core0``
      -
+     - 155 um
    * - ring, ``u_core(2k)`` to ``u_core(2k+1)``
      - 30 um
-     -
+     - 34 um
    * - ring, ``u_core(2k+1)`` to ``u_core(2k+2)``
      - 240 um
-     -
+     - 308 um
    * - ring, ``u_core7`` back to the ring head
      - 850 um
-     -
+     - 1,005 um
 
 The planned lengths follow a pair pitch of 240 um. The real core's pitch is
-about 273 um, so the hops above ``u_station0`` and the ring hops between pairs
-grow with it. The ring hops are long but run at 10 ns, so they need repeaters
-and no register. On the stand-in run, nets longer than 50 um after global
-placement are assigned to M6 and M7, which took the placed worst slack from
--130 ps to +32.0 ps. The station hops are checked by placed timing, and one
-that fails is fixed as described under Latency.
+274.32 um, so the hops above ``u_station0`` and the ring hops between pairs
+grow with it. The taps to the cores are longer than planned because the
+cores' event pins lie far from the middle of the pair, and because
+``u_station0`` serves pair 0 from the band. The ring hops are long but run at
+10 ns, so they need repeaters and no register. Nets longer than 50 um after
+global placement are assigned to M6 and M7, without which the first placement
+of the top missed setup on the station hops (``runs/first_placement.rst``).
+The station hops are checked by sign-off's slack on the routed top and by flat
+timing, and one that fails is fixed as described under Latency.
 
 Timing of the one-cycle loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,9 +852,10 @@ LVT cells                  19.9%
 RVT cells                  68.6%
 =========================  ============
 
-These results come before clock tree synthesis and routing, and the macros'
-timing rests on their typical-only views, so they are estimates until the
-routed core is timed.
+These results come before clock tree synthesis and routing. The routed core
+(run core-r3) meets with +10.9 ps of setup at SS and +9.9 ps of hold at FF at
+sign-off, and the macros' timing still rests on their typical-only views, so
+the paths through them remain estimates.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -857,8 +916,9 @@ The feed points are written by ``flow/bump_sources.py`` (``make
 bump-sources``) into ``signoff/kasai_nc.bumps.toml`` from the routed top's M9
 straps. Each rail has a bump every 50 um in both directions, the two arrays
 are staggered by 25 um, each pad is taken as a 16 um square, and a pad feeds
-every strap of its rail that it covers at points 2 um apart. Over the 230.9 x
-1108.4 um strip that gives 88 bumps of each rail. The core is fed over its M5
+every strap of its rail that it covers at points 2 um apart. A bump whose
+centre lies on the strip counts with the part of its pad inside the die. Over
+the 230.9 x 1108.4 um strip that gives 110 bumps of VDD and 115 of VSS. The core is fed over its M5
 supply pins, which is where the top's grid delivers its current.
 
 Sign-off adds the table's macro power to the power that the macros' own
@@ -887,37 +947,56 @@ from the core's abstract, and the mirrored cores have a grid of their own.
 Cell counts and lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
+The table compares the cells of each level with the requirement's estimates.
+The synthesized count is sign-off's count of the synthesized netlist. The
+placed count is the number of instances in the level's routed DEF, leaving out
+the tap, filler and decap cells and the macros (the cores in the top, the 15
+SRAM macros in a core) and counting the tie cells, which is also sign-off's
+count of placed cells.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 14 14 14 12 18
 
-   * - Run
-     - Cells
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed and routed
      - Registers
-     - Area
-   * - first synthesis of the core
-     - 32,840
+     - Run
+   * - ``neuron_core``
+     - 34,000
+     - 33,372
+     - 41,867
      - 9,253
-     - 14,432 um2 (5,176 of cells, 9,256 of macros)
-   * - first placement of the core
-     - 37,126
-     - 9,253 (9,239 scan, 14 synchronizer)
-     - utilization 0.611
-   * - synthesis of the top, stand-in run
-     - 6,613
-     - 1,686
-     -
-   * - placement of the top, stand-in run
-     - 10,554
-     - 1,686 (1,678 scan, 8 synchronizer)
+     - core-r3
+   * - ``kasai_nc``, the top's own cells
+     - 28,000
+     - 7,004
+     - 12,030
+     - 1,689
+     - t9 (commit a9f42aa)
+   * - cluster, eight cores and the top
+     - about 300,000
+     - 273,980
+     - 346,966
+     - 75,713
      -
 
-The placed counts leave out the 6,063 tap and end cells and the 15 macros of
-each core. The placed top holds 3,880 buffers, 1,363 inverters, 24 clock gates
-and 71 tie cells, with 13.1% SLVT, 10.6% LVT and 76.3% RVT cells. The plan had
-estimated 34,000 cells for a core and 28,000 for the top. The cluster comes to
-8 x 32,840 + 6,613 = 269,333 cells at synthesis and
-8 x 37,126 + 10,554 = 307,562 placed.
+The core came within 2% of its estimate at synthesis. The top holds only the
+spine, which is the four stations with their skid buffers, fork and merge, the
+ring head and the reset synchronizers, since the cores are hardened and
+counted on their own. Its synthesized logic is therefore a quarter of the
+estimate.
+
+Placement, the clock trees and routing add 8,495 cells to a core and 5,026 to
+the top, mostly buffers for timing repair, hold buffers (3,553 in a core and
+1,386 in the top) and the clock trees. The routed core holds 5,773 buffers,
+8,045 inverters, 50 clock gates and 80 tie cells, with 8.8% SLVT cells. The
+routed top holds 4,740 buffers, 1,705 inverters, 23 clock gates and 71 tie
+cells, with 18.0% SLVT cells. The cluster as placed is 16% above the estimate,
+because the cores' added buffers outweigh the top's shortfall. A core also
+holds 5,460 tap cells and the top 10,872.
 
 ``LANES`` may be 4 or 8. The first synthesis with 8 lanes came within 4% of
 the estimate of 34,000 cells, so ``LANES`` stays 8. With 4 lanes the core has
