@@ -8,11 +8,13 @@ to R13 and the finding that was not accepted come from that review. Rows S1 to
 S3 come from a second reading of the fixed plan, which also worked cases by
 hand and ran nothing. Rows M1 to M4 were found later by the protocol models,
 the benches and the first layout of the core. Every fix is carried by
-*Kasai-NC specification* and *Kasai-NC interface*.
+*Kasai-NC specification* and *Kasai-NC interface*. The last column names the
+bench run, model, check or run that covers each row now. Every bench run is
+part of sign-off's bench and gate-level simulation checks at its level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 30 21
+   :widths: 5 30 8 27 30
 
    * - Case
      - Failing case
@@ -27,15 +29,19 @@ the benches and the first layout of the core. Every fix is carried by
      - ``u_station0`` stands in the south band and its registers are the
        port registers, so ingress takes 5 cycles and egress 4. A failing hop
        gets repeaters or a better layer, never a register.
-     - ``FIGURE ingress_latency_cycles`` and ``egress_latency_cycles`` of the
-       top bench, and the same cycle counts on the flat routed netlist
+     - top bench run ``workload`` (``FIGURE ingress_latency_cycles`` 5
+       and ``egress_latency_cycles`` 4), held to at most 6 by sign-off's
+       goals check, and ``make flat-latency`` on the flat routed netlist
+       (``runs/flat_latency.rst``)
    * - R2
      - Slot A for ``u_core0`` and slot B for ``u_core7`` in one flit. Both
        cores received the whole flit and applied both rows.
      - serious
      - Each copy keeps only the slots meant for its destination, a copy with
        no valid slot is not sent, and the core ignores the mask.
-     - a top bench case over every pair of cores, and the spine model
+     - top bench run ``slots`` (every pair of cores, then mixed masks and
+       empty slots), and the spine model with its whole-flit variant
+       (``make model``)
    * - R3
      - An end flit right behind a row of 1,024 synapses started the sweep
        while the row still streamed. The sweep missed the row and fought it
@@ -43,7 +49,8 @@ the benches and the first layout of the core. Every fix is carried by
      - serious
      - The end flit holds the head of the event FIFO until the datapath has
        drained, and stays there until the sweep ends.
-     - core bench cases, and the scatter-add model
+     - core bench run ``rows`` (a row of 1,024 synapses with the end flit
+       right behind it), and the scatter-add model (``make model``)
    * - R4
      - With outputs routed back into the cluster, a next-timestep flit for a
        core that is still sweeping stopped all ingress, the router stopped
@@ -51,8 +58,8 @@ the benches and the first layout of the core. Every fix is carried by
      - serious
      - An integration contract. The router takes egress without waiting on
        the cluster's ingress, sized as in S3.
-     - the integration contract, and a top bench case with every core
-       sweeping while egress and ingress are blocked
+     - top bench run ``egress`` (every core sweeps while egress is held
+       and ingress is blocked behind them, then egress drains)
    * - R5
      - ``rst_n`` fell just after an edge with ``ingress_valid`` high.
        ``ingress_ready``, a flop with synchronous reset, stayed high one more
@@ -65,14 +72,19 @@ the benches and the first layout of the core. Every fix is carried by
        that reset asserts on the clock, and a transfer taken in the edges
        before the domain is in reset is discarded with the rest of the
        traffic in flight.
-     - reset cases in both benches
+     - core bench runs ``core_reset``, ``ring_reset`` and ``reset_min``,
+       and top bench runs ``reset_core``, ``reset_ring`` and
+       ``reset_min``, on the RTL and in sign-off's gate-level simulation
    * - R6
      - With every flop starting unknown, a clock gate's latch held X and its
        enable stayed low through reset, so the registers behind it never saw
        a reset edge. An unknown write enable wipes a macro in the kit's model.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable.
-     - the four-state simulation
+     - the four-state runs of both benches (``tools/run_core_bench.sh``,
+       ``tb/run_top_bench.sh four-state``), outside CI, and sign-off's
+       gate-level simulation from random and all-ones register values at
+       both levels
    * - R7
      - Two synapse macros and a lookup macro made a 210 um column in a 220 um
        core. About 480 nets had to cross about 305 usable tracks beside it.
@@ -83,8 +95,11 @@ the benches and the first layout of the core. Every fix is carried by
        by three synapse macros in one column on the west edge, where they
        block nothing, and the fourth beside the top one, with the lookup
        macros on the spine side: 49 tracks over capacity, 109% at the worst
-       spot. Open until a global route with no overflow.
-     - the core's global route without overflow, and its congestion map
+       spot, after placement. The routed core leaves no edge short of
+       tracks.
+     - the routed core (run core-r3), whose global route leaves 488 gcell
+       edges over the derated capacity but none short of tracks, and
+       sign-off's routing check (0 violations)
    * - R8
      - The target recurrence with its nine-operand sum came to about 857 ps at
        RVT, and the multiply with its final add to about 880 ps.
@@ -92,7 +107,9 @@ the benches and the first layout of the core. Every fix is carried by
      - TS forms the prefix sums and their total a stage ahead, the multiply
        ends MU0 in carry-save form, and the fetch stall comes from
        registered queue counts.
-     - placed timing, and the SLVT count
+     - sign-off's slack check on the routed core (run core-r3, +10.9 ps
+       of setup at SS), and the SLVT share of ``make figures-core``
+       (7.8%, at most 32%)
    * - R9
      - Macro power alone is 236 mW over the strip. The kit's measured drop,
        scaled to this density, used almost all of a 2.0% share at the top
@@ -100,31 +117,39 @@ the benches and the first layout of the core. Every fix is carried by
      - serious
      - The split is 2.25% at the top and 0.75% in a core, and each bump,
        50 um apart for each rail, is fed as its pad area on the M9 straps.
-     - the IR drop at both levels
+     - sign-off's IR check at both levels (core-r3 0.391% and 0.371%, top
+       1.435% and 1.419% in run kasai_nc.pir3 on the layouts of commit
+       421234d, ``runs/top_ir.rst``). Not run on the layout of run t9.
    * - R10
      - A 100 x 220 um core is 62% full at the cell estimate, not 60%.
      - minor
      - About 100 x 230 um, set from the first synthesis.
-     - the utilization script at the floorplan
+     - the core layout check of ``make check`` (utilization at the
+       floorplan 0.600), now with the outline of M4
    * - R11
      - A 10-bit row length cannot reach all 1,024 neurons.
      - minor
      - The length has 11 bits and the target base 7 bits in units of eight
        neurons.
-     - a bench case with a row of 1,024 synapses
+     - core bench run ``rows`` (a row of 1,024 synapses, and a length
+       above 1,024 taken as 1,024)
    * - R12
      - Weighting each station's upstream input by the number of cores above
        it gave ``u_core0`` and ``u_core7`` a share of 1 to 6 when only they
        had traffic.
      - minor
      - The weight counts only the cores above that have flits waiting.
-     - a top bench case
+     - top bench run ``egress`` (phases in which two or three cores sweep
+       together and share the egress)
    * - R13
      - The platform's list of cells not to use bars every scan flop and
        clock gate.
      - minor
      - The flow's own settings allow them.
-     - the CI check of scan chains and clock gates
+     - the scan checks of ``make check`` (every flop outside the
+       synchronizers on a chain, every clock gate's test enable on
+       ``scan_en``), and ``make scan-shift-core`` and ``make
+       scan-shift-top``
    * - not accepted
      - A reviewer read the kit as shipping a model of ``fakeram7_128x64``.
      - none
@@ -139,8 +164,9 @@ the benches and the first layout of the core. Every fix is carried by
      - serious
      - The drain also waits for LK0, LK1, a looked-up row not yet fetched,
        FD and the spare queue entry.
-     - a core bench case (one spike then the end flit on an idle core), and
-       the scatter-add model
+     - core bench run ``rows`` (an idle core, one spike, then the end
+       flit at once), and the scatter-add model, whose variant with the
+       plan's drain rule must fail (``make model``)
    * - S2
      - The asynchronous assertion of a reset reached synchronous data pins,
        clock-gate enables and memory controls. A write enable could stay high
@@ -151,7 +177,9 @@ the benches and the first layout of the core. Every fix is carried by
      - The reset is registered again in each domain (two more stages), and
        only that output resets registers, opens clock gates and gates ready
        signals.
-     - reset cases in both benches, and the crossing check
+     - the reset runs of both benches (see R5), and sign-off's crossings
+       check at both levels (the reset crossings of ``rst_n`` and
+       ``ring_rst_n``)
    * - S3
      - Each core's FIFO can hold an end flit, a spike and another end flit.
        One end of timestep can make the eight cores emit 8 x (512 + 1) =
@@ -160,7 +188,9 @@ the benches and the first layout of the core. Every fix is carried by
      - serious
      - The contract asks for 4,104 flits of buffering for each outstanding
        end of timestep, or a separate traffic class for egress.
-     - the R4 bench case, and the contract text
+     - top bench run ``egress`` for the blocked case. The figure of 4,104
+       flits rests on the interface's rule of at most two flits a group
+       of four neurons, and no test counts the flits of a sweep.
    * - M1
      - The drain rule read literally, with the sweep also waiting for the
        input register to empty. An end flit and a spike of the next timestep
@@ -171,6 +201,8 @@ the benches and the first layout of the core. Every fix is carried by
        row lookup to the bank writes, and ignores the input register and the
        FIFO entries behind the end flit.
      - the scatter-add model, whose variant with that rule must deadlock
+       (``make model``), and core bench run ``rows`` (spikes behind an
+       end flit wait for the sweep)
    * - M2
      - Forwarding from BK3 and from the write at the last edge only. An update
        read its word at the edge at which an earlier update of the same
@@ -179,7 +211,9 @@ the benches and the first layout of the core. Every fix is carried by
      - Forwarding has a third source, the write at the edge of the read,
        matched on word and half, newest first.
      - the scatter-add model, whose variant with two sources must lose an
-       update, and the scatter-add unit bench
+       update (``make model``), the scatter-add unit bench
+       (``tb/unit/run_unit_benches.sh``), and core bench run ``rows``
+       (one neuron hit in consecutive cycles)
    * - M3
      - A core reset during a ring access. The status could come back with no
        bit set, or with done and reset together, and the core bench's
@@ -189,15 +223,19 @@ the benches and the first layout of the core. Every fix is carried by
        and the core holds its result and read data through a reset until its
        next request. An answered access returns done, and an unanswered one
        returns reset alone.
-     - the core bench's core_reset run
+     - core bench run ``core_reset``, on the RTL and in sign-off's
+       gate-level simulation
    * - M4
      - At 60% utilization the first synthesis of the core (32,840 cells,
        6,047 um2 of cells with flops at their scan size, and 9,256 um2 of
        macros) needs 25,506 um2, which is 100 x 263 um and not the planned
        100 x 230 um. The strip grows from 970 um to about 1,100 um.
      - serious
-     - The outline is 100 x 262.98 um, derived from the first synthesis. The
-       top flow, run so far on a stand-in core of 100 x 236.25 um, is redone
-       on the real core views.
-     - the utilization script at the floorplan (0.600 on the first placement
-       of the core), and the top flow on the real core views
+     - The outline is derived from the synthesis at 60% utilization, 100 x
+       262.98 um from the first synthesis and 100 x 263.25 um from the
+       synthesis at RTL freeze. The top flow runs on the routed core's
+       views.
+     - run t9 (commit a9f42aa), the top on the routed core's views at
+       230.904 x 1108.35 um, within sign-off's goal of 256,500 um2
+       (255,922 um2), and the top layout check of ``make check``
+       (channels at most 12 um, 11.07 um here)
