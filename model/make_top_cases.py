@@ -27,6 +27,7 @@ OP_SHARE = 0x0C
 OP_BLOCKED = 0x0D
 OP_DELAY = 0x0E
 OP_MARK = 0x0F
+OP_TEST_MODE = 0x10
 OP_END = 0xFF
 
 EXPECT_EVENT = 0
@@ -201,6 +202,9 @@ class Case:
 
     def wait_reset(self):
         self.record(OP_WAIT_RESET)
+
+    def test_mode(self, value):
+        self.record(OP_TEST_MODE, a=value)
 
     def write_file(self):
         self.record(OP_END)
@@ -618,6 +622,11 @@ def after_core_reset(case):
     case.clear()
 
 
+# 6,000 clk periods of 0.68 ns, in thousandths of the 10 ns ring_clk, so that rst_n rises
+# in the same phase of clk as it fell
+TEST_RESET = 408000
+
+
 def reset_core():
     case = Case("reset_core", 16)
     case.mark("setup")
@@ -657,6 +666,33 @@ def reset_core():
     case.read(nc.TARGET_PRE, 700, hops=5)
     case.read(nc.TARGET_REGISTERS, nc.REGISTER_SHIFT, hops=5)
     case.read(nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD, hops=0)
+    case.wait()
+
+    # With test_mode high rst_n reaches the registers without a synchronizer, so it falls and
+    # rises half way between clk edges. Every core goes in with set registers and a sweep
+    # stalled on egress, and must come out with no output left and its registers at 0.
+    case.mark("test_mode rst_n")
+    case.registers(9, 2)
+    case.wait()
+    case.egress(LOW)
+    case.flits(traffic(case, ALL, 3))
+    case.delay(1000)
+    case.test_mode(1)
+    case.reset(RESET_CORE, TRIGGER_DELAY, 40, 250, core_length=TEST_RESET, wait=False, unknown=range(8))
+    case.delay(300)
+    for core in range(8):
+        case.read(nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD, hops=core, in_reset=range(8),
+                  flags=RING_STRICT | (RING_BLOCKING if core == 7 else 0))
+    case.wait_reset()
+    case.delay(100)
+    case.test_mode(0)
+    case.egress(HIGH)
+    case.delay(600)
+    for core in range(8):
+        case.read(nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD, hops=core)
+        case.read(nc.TARGET_REGISTERS, nc.REGISTER_SHIFT, hops=core)
+    after_core_reset(case)
+    case.flits([nc.ingress_flit(nc.spike(ALL, MID_AXON, 25)), nc.end_flit(ALL)])
     case.wait()
     return case
 
