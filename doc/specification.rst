@@ -1157,5 +1157,6 @@ the four-state simulator, and sign-off's checks of the top pass for the bench,
 gate-level simulation from every start (18 runs), coverage (879 of 879 lines
 and 376 of 376 branches outside the listed exclusions), equivalence,
 crossings, structure and LVS. The mutant check caught 28 of 30 and 19 of 20
-(``runs/mutants.rst``). The run records of the change are
+at first, and 29 of 30 and 19 of 20 once the bench checked that a test-mode
+reset resets every core (``runs/mutants.rst``). The run records of the change are
 ``runs/top_clock_tree.rst`` and the closing run.
