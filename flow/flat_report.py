@@ -84,6 +84,23 @@ def read_groups(folder):
     return unclocked
 
 
+def read_parasitics(folder):
+    lines = lines_of(folder / "parasitics.txt")
+    files = {}
+    for line in lines[:2]:
+        found = re.match(r"^spef (top|core) (\S+)$", line)
+        if not found:
+            raise Incomplete(f"parasitics.txt: unread line '{line}'")
+        files[found.group(1)] = found.group(2)
+    found = re.match(r"^drivers_without_parasitics (\d+) with_loads (\d+)$", lines[2]) if len(lines) > 2 else None
+    if len(files) != 2 or not found:
+        raise Incomplete("parasitics.txt: no count of drivers without parasitics")
+    loaded = int(found.group(2))
+    if len(lines) != 3 + loaded:
+        raise Incomplete(f"parasitics.txt has {len(lines) - 3} loaded drivers listed, not {loaded}")
+    return files, loaded
+
+
 def read_reports(folder):
     for name in ("worst_paths.rpt", "boundary_paths.rpt"):
         text = "\n".join(lines_of(folder / name))
@@ -110,11 +127,16 @@ def main():
             segments = read_segments(folder)
             unclocked = read_groups(folder)
             read_reports(folder)
+            spefs, loaded = read_parasitics(folder)
         except Incomplete as fault:
             print(f"flat timing {run}: incomplete, {fault} (see {build / run}.log)")
             failed = True
             continue
         results[run] = (figures, references, segments, unclocked)
+        if loaded:
+            print(f"flat timing {run}: {loaded} drivers of loaded nets have no parasitics (see {folder}/parasitics.txt)")
+            failed = True
+        print(f"flat timing {run}: parasitics {spefs['top']} and {spefs['core']}")
 
     summary = [f"{'mode':6} {'corner':6} {'setup_wns':>10} {'setup_tns':>10} {'hold_wns':>9} {'hold_tns':>9}"
                f"  {'clk ref':>8} {'top mean':>8} {'flat mean':>9}  {'ring ref':>8} {'top mean':>8} {'flat mean':>9}"]

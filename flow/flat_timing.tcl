@@ -5,6 +5,8 @@ set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set core_results $::env(CORE_RESULTS)
 set top_results $::env(TOP_RESULTS)
+set core_parasitics $::env(CORE_PARASITICS)
+set top_parasitics $::env(TOP_PARASITICS)
 set repo [file normalize [file dirname [info script]]/..]
 file mkdir $out
 if {[info commands set_thread_count] ne ""} { set_thread_count $::env(FLAT_THREADS) }
@@ -24,15 +26,44 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeram7_128x64}
 }
 
 # Netlists and parasitics
-# The platform's extraction rules hold one RC corner, so both corners read the same SPEF.
+# Each corner reads the SPEF that sign-off extracted for it in its own run of each level.
+set top_spef $top_parasitics/$corner.spef
+set core_spef $core_parasitics/$corner.spef
+foreach spef [list $top_spef $core_spef] {
+    if {![file readable $spef]} { error "no parasitics at $spef: run sign-off of that level first" }
+}
 read_verilog $core_results/6_final.v
 read_verilog $top_results/6_final.v
 link_design kasai_nc
 set cores [lsort [lmap cell [get_cells u_core*] { get_full_name $cell }]]
-read_spef $top_results/6_final.spef
+read_spef $top_spef
 foreach core $cores {
-    read_spef -path $core $core_results/6_final.spef
+    read_spef -path $core $core_spef
 }
+
+# Drivers without parasitics
+# Both levels have drivers on nets without a load, which no SPEF annotates. The report fails
+# the run on any other.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated 0
+set loaded {}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    incr unannotated
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $pin] || [llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]]} {
+        lappend loaded $name
+    }
+}
+set file [open $out/parasitics.txt w]
+puts $file "spef top $top_spef"
+puts $file "spef core $core_spef"
+puts $file "drivers_without_parasitics $unannotated with_loads [llength $loaded]"
+foreach name $loaded { puts $file "loaded $name" }
+close $file
 
 # Constraints
 # The SDC places each clock's port budget at the register nearest that clock's mean arrival,
@@ -334,7 +365,7 @@ close $table
 close $net_file
 
 # Every section must be complete; the slack itself is judged over all runs
-foreach section {summary.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt} {
+foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt} {
     if {![file exists $out/$section] || [file size $out/$section] == 0} { error "section $section was not written" }
 }
 if {[llength $missing]} {
