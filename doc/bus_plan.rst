@@ -8,9 +8,12 @@ Every hop is a single registered cycle of its clock, with repeaters only. The
 planned layers and routes are given in *Kasai-NC integration notes*, section
 Bus plan. This note gives the routed ones with their flat timing.
 
-The figures come from run flat-r3: commit 421234d, the routed netlists and
-SPEFs of both levels (the layouts of the whole sign-off runs), timed flat in
-OpenSTA with all eight cores read through ``read_spef -path``. The top's
+The figures come from run flat-r4: the layouts of commit 421234d (those of
+the whole sign-off runs), timed flat in OpenSTA with the routed netlists of
+both levels and all eight cores' parasitics read through ``read_spef -path``.
+The parasitics are sign-off's own: each corner reads the SPEF that sign-off
+extracts for that corner in its run of each level, the slow corner's (maximum
+RC) at SS and the fast corner's (minimum RC) at FF. The top's
 ``func`` constraints apply, with propagated clocks and the port budgets counted
 from the mean clock arrival at the top's own registers, plus the core's own
 bounds on its clock crossing. Setup is the segment's worst at the slow corner
@@ -25,39 +28,39 @@ Segments
 ================================  =====  ========================  =========================================  ========  =======
 Segment                           Width  Layers (long)             Route                                      Setup ps  Hold ps
 ================================  =====  ========================  =========================================  ========  =======
-ingress port to ``u_station0``    66     M5 (33%), M4, M6, M3, M2  south band                                 9.3       8.4
-``u_station0`` to egress port     70     no long nets              south band                                 103.8     95.2
-``u_station0`` to ``u_station1``  66     M7 (88%), M6              spine channel                              32.0      110.3
-``u_station1`` to ``u_station0``  70     M7 (98%)                  spine channel                              16.2      63.6
-``u_station1`` to ``u_station2``  66     M7 (89%), M6              spine channel                              33.0      42.3
-``u_station2`` to ``u_station1``  70     M7 (96%)                  spine channel                              38.8      56.4
-``u_station2`` to ``u_station3``  66     M7 (86%)                  spine channel                              69.9      45.8
-``u_station3`` to ``u_station2``  70     M7 (96%)                  spine channel                              111.5     62.2
-``u_station0`` to ``u_core0``     66     M7 (80%), M6              spine channel                              62.3      86.3
-``u_core0`` to ``u_station0``     66     M5 (43%), M3, M4, M7      spine channel                              18.1      54.6
-``u_station0`` to ``u_core1``     66     M7 (80%), M6              spine channel                              59.3      113.6
-``u_core1`` to ``u_station0``     66     M7 (40%), M5, M3, M6, M4  spine channel                              30.2      38.1
-``u_station1`` to ``u_core2``     66     M7 (73%), M6, M3          spine channel                              102.5     55.4
-``u_core2`` to ``u_station1``     66     M7 (74%), M6, M5          spine channel                              37.5      68.3
-``u_station1`` to ``u_core3``     66     M7 (71%), M6, M3, M4      spine channel                              90.5      66.2
-``u_core3`` to ``u_station1``     66     M7 (84%), M6, M5          spine channel                              36.0      55.4
-``u_station2`` to ``u_core4``     66     M7 (55%), M3, M5, M6, M4  spine channel                              57.8      79.9
-``u_core4`` to ``u_station2``     66     M7 (80%), M6              spine channel                              50.7      61.7
-``u_station2`` to ``u_core5``     66     M7 (55%), M3, M5, M6, M4  spine channel                              33.4      89.8
-``u_core5`` to ``u_station2``     66     M7 (83%), M5              spine channel                              128.6     57.8
-``u_station3`` to ``u_core6``     66     M7 (45%), M4, M3, M5, M6  spine channel                              119.8     108.2
-``u_core6`` to ``u_station3``     66     M7 (70%), M6, M5          spine channel, some over the cores' edges  45.3      54.3
-``u_station3`` to ``u_core7``     66     M7 (45%), M4, M3, M5, M6  spine channel                              88.1      126.3
-``u_core7`` to ``u_station3``     66     M7 (80%), M3, M5          spine channel                              32.9      62.5
-ring head to ``u_core0``          9      M7 (87%), M6              spine channel, some over the cores' edges  9423.5    92.0
-``u_core0`` to ``u_core1``        9      no long nets              across the spine                           9460.2    118.0
-``u_core1`` to ``u_core2``        9      M7 (92%), M6              spine channel                              9293.9    80.4
-``u_core2`` to ``u_core3``        9      no long nets              across the spine                           9381.4    171.5
-``u_core3`` to ``u_core4``        9      M7 (93%), M6              spine channel                              9208.3    94.8
-``u_core4`` to ``u_core5``        9      no long nets              across the spine                           9383.0    169.9
-``u_core5`` to ``u_core6``        9      M7 (90%), M6              spine channel, some over the cores' edges  9169.6    154.8
-``u_core6`` to ``u_core7``        9      no long nets              across the spine                           9390.1    169.8
-``u_core7`` to ring head          9      M7 (95%), M6              spine channel                              7694.1    920.9
+ingress port to ``u_station0``    66     M5 (33%), M4, M6, M3, M2  south band                                 13.5      3.3
+``u_station0`` to egress port     70     no long nets              south band                                 102.6     96.0
+``u_station0`` to ``u_station1``  66     M7 (88%), M6              spine channel                              14.7      132.7
+``u_station1`` to ``u_station0``  70     M7 (98%)                  spine channel                              19.4      54.3
+``u_station1`` to ``u_station2``  66     M7 (89%), M6              spine channel                              34.8      36.8
+``u_station2`` to ``u_station1``  70     M7 (96%)                  spine channel                              19.6      65.8
+``u_station2`` to ``u_station3``  66     M7 (86%)                  spine channel                              68.0      40.6
+``u_station3`` to ``u_station2``  70     M7 (96%)                  spine channel                              101.6     73.2
+``u_station0`` to ``u_core0``     66     M7 (80%), M6              spine channel                              60.0      97.8
+``u_core0`` to ``u_station0``     66     M5 (43%), M3, M4, M7      spine channel                              28.7      46.4
+``u_station0`` to ``u_core1``     66     M7 (80%), M6              spine channel                              48.8      121.5
+``u_core1`` to ``u_station0``     66     M7 (40%), M5, M3, M6, M4  spine channel                              44.4      28.1
+``u_station1`` to ``u_core2``     66     M7 (73%), M6, M3          spine channel                              104.9     51.7
+``u_core2`` to ``u_station1``     66     M7 (74%), M6, M5          spine channel                              40.3      68.6
+``u_station1`` to ``u_core3``     66     M7 (71%), M6, M3, M4      spine channel                              90.1      63.3
+``u_core3`` to ``u_station1``     66     M7 (84%), M6, M5          spine channel                              38.9      55.3
+``u_station2`` to ``u_core4``     66     M7 (55%), M3, M5, M6, M4  spine channel                              62.6      76.9
+``u_core4`` to ``u_station2``     66     M7 (80%), M6              spine channel                              53.1      61.1
+``u_station2`` to ``u_core5``     66     M7 (55%), M3, M5, M6, M4  spine channel                              41.0      83.8
+``u_core5`` to ``u_station2``     66     M7 (83%), M5              spine channel                              128.3     60.4
+``u_station3`` to ``u_core6``     66     M7 (45%), M4, M3, M5, M6  spine channel                              126.5     103.8
+``u_core6`` to ``u_station3``     66     M7 (70%), M6, M5          spine channel, some over the cores' edges  51.1      54.1
+``u_station3`` to ``u_core7``     66     M7 (45%), M4, M3, M5, M6  spine channel                              93.9      123.9
+``u_core7`` to ``u_station3``     66     M7 (80%), M3, M5          spine channel                              40.1      62.0
+ring head to ``u_core0``          9      M7 (87%), M6              spine channel, some over the cores' edges  9436.0    76.8
+``u_core0`` to ``u_core1``        9      no long nets              across the spine                           9470.2    117.1
+``u_core1`` to ``u_core2``        9      M7 (92%), M6              spine channel                              9308.4    61.7
+``u_core2`` to ``u_core3``        9      no long nets              across the spine                           9380.3    180.3
+``u_core3`` to ``u_core4``        9      M7 (93%), M6              spine channel                              9231.8    67.9
+``u_core4`` to ``u_core5``        9      no long nets              across the spine                           9390.9    171.3
+``u_core5`` to ``u_core6``        9      M7 (90%), M6              spine channel, some over the cores' edges  9168.2    144.6
+``u_core6`` to ``u_core7``        9      no long nets              across the spine                           9392.5    174.5
+``u_core7`` to ring head          9      M7 (95%), M6              spine channel                              7627.7    987.6
 ================================  =====  ========================  =========================================  ========  =======
 
 The widths count data, valid and ready, and the egress hops also carry the
@@ -113,17 +116,23 @@ level on the same net.
 Summary
 -------
 
-Run flat-r3 meets setup and hold in both modes at both corners. The ingress
-ports into ``u_station0`` keep the least setup of the spine, because the paths
-end at clock-gate enables that are clocked well before the port budget's
-reference. The platform's extraction rules hold one RC corner, so SS and FF
-read the same parasitics.
+Run flat-r4 meets setup and hold in both modes at both corners. The ingress
+ports into ``u_station0`` keep the least setup of the spine and the least hold
+at FF. The worst setup of the run, 5.1 ps, is on the path from the top's reset
+synchronizer into ``u_station1``, which no segment holds. The top's sign-off
+reports the same three paths with the same slack (5.1 ps setup at SS, 17.7 ps
+hold at SS, 3.3 ps hold at FF).
+
+ASAP7 has one set of extraction rules, so sign-off extracts each level once
+and its SS and FF parasitics are equal. Flat timing therefore sees no
+spread of RC between the corners, and neither does sign-off. The typical
+corner, which sign-off also times, is not timed flat.
 
 =========  ======  =============  =============  ============  ============
 Mode       Corner  Setup WNS ps   Setup TNS ps   Hold WNS ps   Hold TNS ps
 =========  ======  =============  =============  ============  ============
-func       SS      5.7            0.0            21.7          0.0
-func       FF      161.8          0.0            8.4           0.0
-shift      SS      118.5          0.0            21.7          0.0
-shift      FF      385.6          0.0            8.4           0.0
+func       SS      5.1            0.0            17.7          0.0
+func       FF      153.9          0.0            3.3           0.0
+shift      SS      127.3          0.0            17.7          0.0
+shift      FF      389.5          0.0            3.3           0.0
 =========  ======  =============  =============  ============  ============

@@ -211,3 +211,71 @@ The ingress segment has +9.3 ps of setup at SS and +8.4 ps of hold at FF, the
 least of the spine. The top's own sign-off on the same layout gave +5.1 ps of
 setup and +3.3 ps of hold. The bus plan's segment table now comes from this
 run.
+
+Run flat-r4: sign-off's parasitics
+----------------------------------
+
+Up to flat-r3, both corners read the flow's ``6_final.spef`` of each level,
+while sign-off extracts afresh and times its slow corner with maximum RC and
+its fast corner with minimum RC. Flat timing now reads sign-off's SPEFs: SS
+reads ``parasitics/SS.spef`` and FF reads ``parasitics/FF.spef`` from the
+folder of each level's sign-off run (``build/signoff/neuron_core`` and
+``build/signoff/kasai_nc`` unless ``FLAT_CORE_SIGNOFF`` and
+``FLAT_TOP_SIGNOFF`` say otherwise). A whole run and a run of ``--only
+slack`` both leave them there. ``make flat-timing`` stops before any session
+when a file is missing or older than its level's DEF. ASAP7 has one set of
+extraction rules, so sign-off extracts each level once and writes equal SS, TT
+and FF files (``cmp`` finds no difference). No spread of RC between corners is
+timed, here or at sign-off, and the typical corner is not timed flat.
+
+Each session also lists the drivers that the SPEFs leave without parasitics.
+On these layouts there are 313, all on nets without a load (the unused carry
+outputs of 39 full adders in each core, and one buffer of the top's clock
+return whose output has no load). The flow's SPEFs leave out exactly the same
+drivers. The report
+fails on any driver of a loaded net without parasitics.
+
+Both runs timed copies of the routed core and of the routed top from before
+the top's current RTL change. ``signoff run signoff/neuron_core.toml --only
+slack`` and the same for ``kasai_nc``, each with its own ``--out``, gave the
+SPEFs and the same slack as the recorded whole runs (core +10.9 ps setup and
++9.9 ps hold, top +5.1 ps and +3.3 ps), and the old script on the same copies
+gave flat-r3's figures to the tenth. These are therefore flat-r3's layouts,
+and the differences below come from the parasitics alone. Both ran with
+``FLAT_JOBS=2 FLAT_THREADS=2``, and every section of every session was read.
+
+======  ======  ===============  ===============  ===============
+Mode    Corner  Setup WNS ps     Hold WNS ps      clk mean, top
+                flat-r3 / r4     flat-r3 / r4     flat-r3 / r4 ps
+======  ======  ===============  ===============  ===============
+func    SS      5.7 / 5.1        21.7 / 17.7      838.3 / 857.5
+func    FF      161.8 / 153.9    8.4 / 3.3        510.5 / 532.9
+shift   SS      118.5 / 127.3    21.7 / 17.7      838.3 / 857.5
+shift   FF      385.6 / 389.5    8.4 / 3.3        510.5 / 532.9
+======  ======  ===============  ===============  ===============
+
+TNS is 0.0 in every session of both runs. With sign-off's parasitics the
+clock reaches the top's registers about 20 ps later at both corners, and
+segment slacks move by up to 20 ps either way (``u_station0`` to
+``u_station1`` from 32.0 to 14.7 ps of setup, ``u_station2`` to
+``u_station1`` from 38.8 to 19.6 ps). The worst setup moves from a path
+inside the cores (``u_scatter.g_bank[4].u_pipe.value0_q[9]``, 5.7 ps) to the
+top's reset synchronizer into ``u_station1`` (5.1 ps). For each of the top's
+sign-off items below, flat timing now finds the same worst path with the same
+slack::
+
+    flat-r4   setup func SS  5.1 ps   u_rst_sync/stage4_q to u_station1.u_merge.g_source[0].entry_valid
+    sign-off  setup/func/SS: 0.005107 ns, the same path
+    flat-r4   hold  func SS  17.7 ps  ingress_data[63] to u_station0.u_fork.u_buffer.head_data[35]
+    sign-off  hold/func/SS:  0.017676 ns, the same path
+    flat-r4   hold  func FF  3.3 ps   ingress_data[63] to u_station0.u_fork.u_buffer.skid_data[37]
+    sign-off  hold/func/FF:  0.003302 ns, the same path
+
+The ingress segment has 13.5 ps of setup at SS (9.3 before) and 3.3 ps of hold
+at FF (8.4 before). The cores' own worst setup in the flat session is 12.9 ps
+(``u_scatter.g_bank[1].u_pipe.sum_q[23]``), against 10.9 ps in the core's
+sign-off alone. The bus plan's tables now come from flat-r4.
+
+Not checked: the spread of RC between corners, which the platform cannot
+give; the typical corner; paths through the memories, whose single typical
+view serves both corners.

@@ -11,4 +11,5 @@ core-r2,2026-12-23,140588c,neuron_core,GDS,18.9,0,9.2,not measured,0,26325 (die 
 core-r3,2026-12-23,368f4f3,neuron_core,GDS; whole sign-off PASS,10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),signoff_whole.rst
 flat-r2,2026-12-23,ec03409,kasai_nc flat with eight routed cores (layouts of 946e908),flat timing (func and shift at SS and FF),-32.8,-1488.7,8.0,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst
 flat-r3,2026-12-23,421234d,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),5.7,0.0,8.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst
+flat-r4,2026-12-23,95d627b,kasai_nc flat with eight routed cores (layouts of flat-r3; sign-off's parasitics),flat timing (func and shift at SS and FF),5.1,0.0,3.3,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst
 top-r2,2026-12-23,421234d,kasai_nc,GDS on core-r3's routed views; whole sign-off PASS,5.1,0,3.3,0 (gcell edges over derated capacity in the spine only),0,255922 (die 230.904 x 1108.350),signoff_whole.rst

@@ -27,7 +27,7 @@ parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C | 680 ps | core setup +10.9 ps, top +5.1 ps | core-r3, top-r2 (sign-off slack) |
 | hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +3.3 ps | core-r3, top-r2 (sign-off slack) |
-| flat timing across both levels | >= 0 | setup +5.7 ps (func SS), hold +8.4 ps (FF) | flat-r3 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| flat timing across both levels | >= 0 | setup +5.1 ps (func SS), hold +3.3 ps (FF) | flat-r4 on sign-off's parasitics ([doc/bus_plan.rst](doc/bus_plan.rst)) |
 | ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
 | egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
 | updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run |
@@ -100,7 +100,7 @@ latency counts on the flat routed netlist. Other targets:
 | `make check` | floorplan and scan targets on the placed layouts |
 | `make early` | `signoff run --early` on each level's placed DEF |
 | `make pictures` | the layout pictures in runs/pictures |
-| `make flat-timing` | flat timing of both levels in both modes at SS and FF |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF, on the parasitics of each level's sign-off run (`make signoff` first) |
 | `make flat-latency` | latency counts of the top bench on the flat routed netlist |
 | `make bump-sources` | the bump feed points of the top's IR analysis |
 | `make model` | the Murphi models of the scatter-add pipeline and the spine (outside CI) |
