@@ -52,11 +52,15 @@ set loaded {}
 foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     incr unannotated
-    set pin [get_pins -quiet $name]
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $pin] || [llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]]} {
-        lappend loaded $name
+    # A port's net has its name. A name that can't be found counts as loaded, a pin without a net not.
+    if {[llength [get_ports -quiet $name]]} {
+        set others [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
+    } else {
+        set pin [sta::find_pin $name]
+        set net [get_nets -quiet -of_objects $pin]
+        set others [expr {$pin eq "NULL" ? 1 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     }
+    if {$others > 0} { lappend loaded $name }
 }
 set file [open $out/parasitics.txt w]
 puts $file "spef top $top_spef"
