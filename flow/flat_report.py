@@ -7,6 +7,7 @@ from pathlib import Path
 
 SEGMENT_COUNT = 33
 GROUP_COUNT = 52
+PORT_COUNT = 132
 NUMBER = r"-?\d+(?:\.\d+)?"
 SUMMARY = re.compile(rf"^(\w+)\s+(\w+)\s+setup_wns\s+({NUMBER})\s+setup_tns\s+({NUMBER})"
                      rf"\s+hold_wns\s+({NUMBER})\s+hold_tns\s+({NUMBER})$")
@@ -101,6 +102,17 @@ def read_parasitics(folder):
     return files, loaded
 
 
+def read_ports(folder):
+    lines = lines_of(folder / "port_paths.txt")
+    if lines[0].split()[:3] != ["port", "kind", "flat_ps"]:
+        raise Incomplete("port_paths.txt: no header")
+    for line in lines[1:]:
+        if not re.match(rf"^\S+\s+(setup|output)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)\s+\S+$", line):
+            raise Incomplete(f"port_paths.txt: unread line '{line}'")
+    if len(lines) - 1 != PORT_COUNT:
+        raise Incomplete(f"port_paths.txt has {len(lines) - 1} ports, not {PORT_COUNT}")
+
+
 def read_reports(folder):
     for name in ("worst_paths.rpt", "boundary_paths.rpt"):
         text = "\n".join(lines_of(folder / name))
@@ -128,6 +140,7 @@ def main():
             unclocked = read_groups(folder)
             read_reports(folder)
             spefs, loaded = read_parasitics(folder)
+            read_ports(folder)
         except Incomplete as fault:
             print(f"flat timing {run}: incomplete, {fault} (see {build / run}.log)")
             failed = True

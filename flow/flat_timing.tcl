@@ -368,8 +368,52 @@ foreach segment $segments {
 close $table
 close $net_file
 
+# South-edge ports as a view of the top gives them
+# An input's row is its setup to clk and an output's its delay from clk over paths from
+# registers, both counted from the pins, without the clock's uncertainty and without the port
+# delays of the constraints. The slews at the pins and the constraints' load are kept, to look
+# the view's tables up at.
+set load {}
+set applied [open $out/constraints.sdc]
+foreach line [split [read $applied] \n] {
+    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]} $line -> value port]} { dict set load $port $value }
+}
+close $applied
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+set clock_slew [pin_slew [sta::find_pin clk]]
+set file [open $out/port_paths.txt w]
+puts $file [format "%-18s %-7s %9s %9s %10s %6s %9s  %s" port kind flat_ps slack_ps clock_slew port_slew load other_end]
+foreach port [get_ports {ingress_valid ingress_data[*] egress_ready}] {
+    set name [get_full_name $port]
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no setup path from $name" }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set start [lindex $points 0]
+    set data [expr {[$end data_arrival_time] * 1e12 - [get_property $start arrival]}]
+    set setup [expr {$data - [$end target_clk_delay] * 1e12 + [$end margin] * 1e12}]
+    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s  %s" $name setup $setup [get_property $end slack] \
+        $clock_slew [pin_slew [get_property $start pin]] - [get_full_name [get_property $end endpoint]]]
+}
+foreach port [get_ports {ingress_ready egress_valid egress_data[*]}] {
+    set name [get_full_name $port]
+    set end ""
+    foreach candidate [find_timing_paths -to $port -path_delay max -group_path_count 20 -endpoint_path_count 20] {
+        if {![llength [get_ports -quiet [get_full_name [get_property $candidate startpoint]]]]} { set end $candidate; break }
+    }
+    if {$end eq ""} { error "no path from a register to $name" }
+    set points [get_property $end points]
+    if {![dict exists $load $name]} { error "no load on $name in the applied constraints" }
+    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s  %s" $name output [expr {[$end data_arrival_time] * 1e12}] \
+        [get_property $end slack] $clock_slew [pin_slew [get_property [lindex $points end] pin]] [dict get $load $name] \
+        [get_full_name [get_property $end startpoint]]]
+}
+close $file
+
 # Every section must be complete; the slack itself is judged over all runs
-foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt} {
+foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt port_paths.txt} {
     if {![file exists $out/$section] || [file size $out/$section] == 0} { error "section $section was not written" }
 }
 if {[llength $missing]} {
