@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include flow/dft.mk
 include flow/flat.mk
+include flow/handoff.mk
 include flow/latency.mk
 include model/model.mk
 

@@ -102,6 +102,8 @@ latency counts on the flat routed netlist. Other targets:
 | `make pictures` | the layout pictures in runs/pictures |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF, on the parasitics of each level's sign-off run (`make signoff` first) |
 | `make flat-latency` | latency counts of the top bench on the flat routed netlist |
+| `make handoff` | hand-off views of both levels in `build/handoff`, read back and checked ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-damaged` | the hand-off check on damaged copies of the top's views, which it must fail |
 | `make bump-sources` | the bump feed points of the top's IR analysis |
 | `make model` | the Murphi models of the scatter-add pipeline and the spine (outside CI) |
 
