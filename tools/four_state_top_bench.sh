@@ -7,7 +7,7 @@ files=$2
 seed=$3
 shift 3
 if [ "$start" = random ]; then
-    exec poppy sim -f "$files" --top kasai_nc_tb --seed "$seed" --threads 4 \
+    exec poppy sim -f "$files" --top kasai_nc_tb --seed "$seed" --threads "${TOP_BENCH_THREADS:-4}" \
         --two-state=random:"$seed" --two-state-module kasai_nc "$@"
 fi
-exec poppy sim -f "$files" --top kasai_nc_tb --seed "$seed" --threads 4 "$@"
+exec poppy sim -f "$files" --top kasai_nc_tb --seed "$seed" --threads "${TOP_BENCH_THREADS:-4}" "$@"

@@ -1,12 +1,13 @@
 #!/bin/sh
 # Neuron core testbench: every run in Verilator, then the four-state and random-start runs in Poppy.
-# Run from the project root: tools/run_core_bench.sh [verilator|poppy|all] [RUN_NUMBER...]
+# Run from the project root: tools/run_core_bench.sh [verilator|poppy|four-state|all] [RUN_NUMBER...]
+# CORE_BENCH_FILES, CORE_BENCH_BUILD and CORE_BENCH_THREADS may set another file list, build folder and thread count.
 set -u
 
-build=build/tb_core
-files=tb/neuron_core_tb.f
+build=${CORE_BENCH_BUILD:-build/tb_core}
+files=${CORE_BENCH_FILES:-tb/neuron_core_tb.f}
 period=0.68
-threads=4
+threads=${CORE_BENCH_THREADS:-4}
 mode=${1:-all}
 [ $# -gt 0 ] && shift
 mkdir -p $build/logs
@@ -74,11 +75,14 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
     done < $build/runs.txt
 fi
 
-if [ "$mode" = poppy ] || [ "$mode" = all ]; then
+if [ "$mode" = poppy ] || [ "$mode" = four-state ] || [ "$mode" = all ]; then
     # four states from time 0: no control output may stay unknown after the reset
     poppy sim -f $files --top neuron_core_tb --seed 3 --threads $threads --cache $build/poppy \
         +test=reset_min +period_ns=$period > $build/logs/poppy_four_state.log 2>&1
     judge $build/logs/poppy_four_state.log "poppy four-state reset_min"
+fi
+
+if [ "$mode" = poppy ] || [ "$mode" = all ]; then
     poppy sim -f $files --top neuron_core_tb --seed 4 --threads $threads --cache $build/poppy \
         +test=rows +period_ns=$period > $build/logs/poppy_rows.log 2>&1
     judge $build/logs/poppy_rows.log "poppy four-state rows"
