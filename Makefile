@@ -16,6 +16,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include flow/latency.mk
 include model/model.mk
+include tb/four_state.mk
 
 # Lock, design, bench and coverage at each level (coverage since RTL freeze)
 bench:

@@ -1,17 +1,21 @@
 #!/bin/sh
 # Runs the cluster testbench: every run in Verilator, or with "four-state" or "random-start"
-# in the four-state simulator, from unknown or from random register values
+# in the four-state simulator, from unknown or from random register values. Run names after the
+# mode select runs; TOP_BENCH_RTL and TOP_BENCH_BUILD may set another RTL and build folder.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb_top
+build=${TOP_BENCH_BUILD:-build/tb_top}
+rtl=${TOP_BENCH_RTL:-rtl}
 mode=${1:-two-state}
+[ $# -gt 0 ] && shift
+selected=" $* "
 mkdir -p "$build"
 
 # case files
 python3 model/make_top_cases.py > "$build/cases.log" || exit 1
 
-ls rtl/common/*.v rtl/core/*.v rtl/top/*.v tb/models/*.v tb/kasai_nc_tb.sv > "$build/files.f"
+ls "$rtl"/common/*.v "$rtl"/core/*.v "$rtl"/top/*.v tb/models/*.v tb/kasai_nc_tb.sv > "$build/files.f"
 
 if [ "$mode" = two-state ]; then
     verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
@@ -23,9 +27,12 @@ fi
 
 # runs: plusargs, as the sign-off bench gets them
 failed=0
+ran=0
 total_start=$(date +%s.%N)
 while read -r name plusargs; do
     [ -z "$name" ] && continue
+    [ "$selected" != "  " ] && [ "${selected#* $name }" = "$selected" ] && continue
+    ran=$((ran + 1))
     start=$(date +%s.%N)
     if [ "$mode" = two-state ]; then
         "$build/obj/Vkasai_nc_tb" $plusargs +period_ns=0.68 > "$build/$name.log" 2>&1
@@ -54,5 +61,6 @@ reset_ring +test=reset_ring +ring_ns=5
 reset_min +test=reset_min +ring_ns=10
 random +test=random_1 +ring_ns=2.5
 RUNS
+[ $ran -gt 0 ] || { echo "no run named$selected"; failed=1; }
 printf 'all runs: %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 exit $failed
