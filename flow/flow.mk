@@ -50,11 +50,12 @@ CORE_FLOORPLAN_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,ou
     pins.tcl macro_place.tcl tapcell.tcl pdn.tcl)
 CORE_PLACE_INPUTS := $(CORE_CONFIG) $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl scan_stitch.tcl port_ties.tcl)
 
+# The new checksum goes to a file named after its shell, because sign-off runs several makes
+# at once on the same stamps.
 define content_stamp
 $(CORE_STAMPS)/$(1).sha: FORCE_CORE_STAMP
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(CORE_SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(CORE_FLOORPLAN_INPUTS)))

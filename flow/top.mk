@@ -66,11 +66,12 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_FLOW_DIR)/top.mk $(addprefix $(TOP_S
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl scan_common.tcl top_scan_stitch.tcl top_long_nets.tcl) \
     $(TOOLS_DIR)/spine_layers.tcl
 
+# The new checksum goes to a file named after its shell, because sign-off runs several makes
+# at once on the same stamps.
 define top_content_stamp
 $(TOP_STAMPS)/$(1).sha: FORCE_TOP_STAMP
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call top_content_stamp,synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call top_content_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
