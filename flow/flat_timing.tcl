@@ -412,8 +412,54 @@ foreach port [get_ports {ingress_ready egress_valid egress_data[*]}] {
 }
 close $file
 
+# Clock arrival across each hop
+# For the worst path to every end of a segment that runs from register to register, the
+# capturing register's clock arrival less the launching one's. Segments from or to a port
+# have no launching or capturing register and are left out. The ends are kept as pins and the
+# arrivals read after the search, because the next search frees the paths it found.
+proc cell_clock_pin {pin} {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return "" }
+    foreach candidate [get_pins -of_objects $cell] {
+        if {[get_property $candidate lib_pin_name] eq "CLK"} { return $candidate }
+    }
+    return ""
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+set hops [open $out/hop_clocks.txt w]
+puts $hops [format "%-26s %5s %9s %9s %9s %9s %9s" hop paths min_ps max_ps mean_ps launch_ps capture_ps]
+foreach segment $segments {
+    lassign $segment name launch capture options
+    if {[string match *port* $name]} continue
+    set ends {}
+    foreach path [find_timing_paths -path_delay max {*}$options -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend ends [list [get_property $path startpoint] [get_property $path endpoint]]
+    }
+    set differences {}
+    set launch_times {}
+    set capture_times {}
+    foreach pair $ends {
+        set start [cell_clock_pin [lindex $pair 0]]
+        set end [cell_clock_pin [lindex $pair 1]]
+        if {$start eq "" || $end eq ""} continue
+        set times [insertion [list $start $end]]
+        if {[llength $times] != 2} continue
+        lassign $times launch_at capture_at
+        lappend launch_times $launch_at
+        lappend capture_times $capture_at
+        lappend differences [expr {$capture_at - $launch_at}]
+    }
+    if {![llength $differences]} {
+        puts $hops [format "%-26s %5d %9s %9s %9s %9s %9s" $name 0 - - - - -]
+        continue
+    }
+    puts $hops [format "%-26s %5d %9.1f %9.1f %9.1f %9.1f %9.1f" $name [llength $differences] \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [mean $differences] \
+        [mean $launch_times] [mean $capture_times]]
+}
+close $hops
+
 # Every section must be complete; the slack itself is judged over all runs
-foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt port_paths.txt} {
+foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt port_paths.txt hop_clocks.txt} {
     if {![file exists $out/$section] || [file size $out/$section] == 0} { error "section $section was not written" }
 }
 if {[llength $missing]} {
