@@ -2,7 +2,7 @@
 #
 # Run by openroad with LAYOUT_DEF, NETLIST (the synthesized netlist), FLOW_CONFIG and
 # BLOCK_LEFS. Prints one "name value" line a figure and one PASS or FAIL line a target,
-# and exits 1 on any miss.
+# and exits 1 on any miss. SLVT_LIMIT may tighten the SLVT bound.
 
 source [file join [file dirname [info script]] scripts scan_common.tcl]
 
@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set design [$block getName]
 set failures 0
-set slvt_limit 0.32
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 0.32}]
 
 proc verdict {name ok detail} {
     global failures
@@ -173,6 +173,47 @@ if {[dict exists $settings OUTLINE_UTILIZATION]} {
     figure floorplan_utilization [format %.3f $utilization]
     verdict floorplan_util [expr {abs($utilization - $planned) <= 0.01 && [llength $unknown] == 0}] \
         [format "%.3f, planned %.2f, %d cells of no known size" $utilization $planned [llength $unknown]]
+}
+
+# Outline and channels of a level that holds the cores
+# The strip must be about four times taller than wide. The core's outline at 60% fixes the
+# height at about 4.8 times the 230 um width, so 3.5 to 5.0 takes the planned strip with a
+# few percent to spare, as the top's layout check does.
+set cores {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "neuron_core"} {
+        lappend cores $inst
+    }
+}
+if {[llength $cores] > 0} {
+    set die [$block getDieArea]
+    set die_width [expr {double([$die dx]) / $dbu}]
+    set die_height [expr {double([$die dy]) / $dbu}]
+    set aspect [expr {$die_height / $die_width}]
+    figure die_um [format "%.3f x %.3f" $die_width $die_height]
+    verdict aspect [expr {$aspect >= 3.5 && $aspect <= 5.0}] \
+        [format "height %.2f times the width, between 3.5 and 5.0" $aspect]
+
+    # Plain channels lie between pairs of cores that stand one above the other.
+    set rows [dict create]
+    foreach inst $cores {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [$box yMax]
+    }
+    set starts [lsort -integer [dict keys $rows]]
+    set channels {}
+    for {set index 1} {$index < [llength $starts]} {incr index} {
+        set below [tcl::mathfunc::max {*}[dict get $rows [lindex $starts [expr {$index - 1}]]]]
+        lappend channels [expr {double([lindex $starts $index] - $below) / $dbu}]
+    }
+    if {[llength $cores] != 8 || [llength $channels] != 3} {
+        verdict channel_width 0 "[llength $cores] cores in [llength $starts] rows, want 8 in 4"
+    } else {
+        figure channels_um [join [lmap width $channels {format %.3f $width}]]
+        verdict channel_width [expr {[tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= 12.0}] \
+            [format "widest %.3f um of %s, at most 12" [tcl::mathfunc::max {*}$channels] \
+                [join [lmap width $channels {format %.2f $width}] ", "]]
+    }
 }
 
 if {$failures > 0} {
