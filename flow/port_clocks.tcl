@@ -3,9 +3,13 @@
 # Run by openroad with LEVEL_DEF, LEVEL_SPEF, LEVEL_SDC, CLOCK_CORNER (SS or FF), BLOCK_LEFS and,
 # for the top, BLOCK_LIBS (the cores' view of that corner). Prints one line a figure and one PASS or
 # FAIL line a bound, and exits 1 on any miss or on anything it can't measure.
+#
+# The synchronizers' inner nets keep no parasitics (the SPEF names them through the kept
+# module, the DEF flat), which is harmless because they carry data, not clock.
 
 set corner $::env(CLOCK_CORNER)
-set skew_share [expr {[info exists ::env(SKEW_SHARE)] ? $::env(SKEW_SHARE) : 0.05}]
+# The bound is 5% of the 680 ps core period, held for the ring clock too. SKEW_BOUND may tighten it.
+set skew_bound [expr {[info exists ::env(SKEW_BOUND)] ? $::env(SKEW_BOUND) : 34.0}]
 set failures 0
 
 proc verdict {name ok detail} {
@@ -168,7 +172,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     }
     set times [lmap entry $port_times {lindex $entry 1}]
     set port_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set bound [expr {$skew_share * [get_property [get_clocks $clock] period]}]
+    set bound $skew_bound
     puts [format "insertion_%s_%s mean %.1f ps over %d flops, port registers %.1f to %.1f ps (mean %.1f) over %d" \
         $clock $corner $mean [llength $all_times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         $port_mean [llength $times]]
