@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed signoff signoff-core signoff-top clean
+.PHONY: all ci bench bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed clean
 
 all: flow
 
@@ -17,6 +17,7 @@ include flow/handoff.mk
 include flow/latency.mk
 include model/model.mk
 include tb/four_state.mk
+include flow/signoff.mk
 
 # Lock, design, bench and coverage at each level (coverage since RTL freeze)
 bench:
@@ -85,15 +86,6 @@ routed-top: final-top
 # committed, so that sign-off reads it without a layout run
 bump-sources: final-top
 	python3 flow/bump_sources.py $(TOP_RESULTS)/6_final.def signoff/kasai_nc.bumps.toml
-
-# Whole sign-off of each level, core first (outside CI)
-signoff: signoff-core signoff-top
-
-signoff-core: final-core
-	$(SIGNOFF) run signoff/neuron_core.toml
-
-signoff-top: final-top signoff-core
-	$(SIGNOFF) run signoff/kasai_nc.toml
 
 # What CI runs on every landing: benches first, then mutants beside the flow, then the
 # checks of the layouts, the proofs of the last netlists, the scan shift of the core and the

@@ -1,0 +1,69 @@
+# Sign-off of both levels: the command's whole runs and the project's own checks
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_SUMMARY ?= build/signoff_summary.txt
+SIGNOFF_ONLY ?=
+
+.PHONY: signoff signoff-core signoff-top figures-routed figures-tight figures-wide-channel check-core-flipped check-top-pin-north
+
+# Both levels to GDS, then the whole runs beside the project's own checks; one line an item
+signoff:
+	python3 flow/signoff_all.py --summary $(SIGNOFF_SUMMARY) --flags "$(SIGNOFF_FLAGS)" \
+	    --core-jobs $(SIGNOFF_CORE_JOBS) --top-jobs $(SIGNOFF_TOP_JOBS) --only "$(SIGNOFF_ONLY)"
+
+signoff-core: final-core
+	$(SIGNOFF) run signoff/neuron_core.toml -j $(SIGNOFF_CORE_JOBS) $(SIGNOFF_FLAGS)
+
+# The top's power reads the core's whole run, so this runs after signoff-core.
+signoff-top: final-top views-routed-core
+	$(SIGNOFF) run signoff/kasai_nc.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
+
+# Figures of the routed levels that the command does not judge
+# The hops come from the functional runs of flat-timing, which must run first.
+FIGURES_BUILD ?= build/figures
+FIGURES = python3 $(CORE_FLOW_DIR)/signoff_figures.py --core-results $(CORE_RESULTS) --top-results $(TOP_RESULTS) \
+    --core-views $(CORE_ROUTED_VIEWS) --flat $(FLAT_BUILD) --flat-runs "$(FLAT_RUNS)"
+
+figures-routed:
+	$(FIGURES) --out $(FIGURES_BUILD)/routed
+
+# Own checks on damaged inputs, each of which must fail with its message
+DAMAGED_BUILD ?= build/damaged
+
+# The SLVT bound tightened to 5%
+figures-tight:
+	$(FIGURES) --slvt-limit 0.05 --out $(FIGURES_BUILD)/tight > $(FIGURES_BUILD)/tight.txt 2>&1; \
+	    status=$$?; cat $(FIGURES_BUILD)/tight.txt; echo "exit status $$status"; \
+	    [ $$status -eq 1 ] && grep -q '^FAIL  cells_core slvt_share' $(FIGURES_BUILD)/tight.txt && \
+	    grep -q '^FAIL  cells_top slvt_share' $(FIGURES_BUILD)/tight.txt
+
+# Pair 1 moved 4 um north, which widens the channel below it to about 15 um
+figures-wide-channel:
+	mkdir -p $(DAMAGED_BUILD) $(FIGURES_BUILD)
+	python3 $(CORE_FLOW_DIR)/damage_def.py $(TOP_RESULTS)/6_final.def $(DAMAGED_BUILD)/top_wide_channel.def \
+	    --move u_core2 0 4 --move u_core3 0 4
+	$(FIGURES) --top-def $(DAMAGED_BUILD)/top_wide_channel.def --out $(FIGURES_BUILD)/wide_channel \
+	    > $(FIGURES_BUILD)/wide_channel.txt 2>&1; \
+	    status=$$?; cat $(FIGURES_BUILD)/wide_channel.txt; echo "exit status $$status"; \
+	    [ $$status -eq 1 ] && grep -q '^FAIL  cells_top channel_width' $(FIGURES_BUILD)/wide_channel.txt
+
+# A synapse memory turned with its pins west
+check-core-flipped: $(CORE_RESULTS)/3_placed.def
+	mkdir -p $(DAMAGED_BUILD)
+	python3 $(CORE_FLOW_DIR)/damage_def.py $< $(DAMAGED_BUILD)/core_flipped.def \
+	    --orient 'u_fetch.g_ram\[3\].u_ram.u_macro' N
+	LAYOUT_DEF=$(DAMAGED_BUILD)/core_flipped.def NETLIST=$(CORE_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(CORE_CONFIG) \
+	    openroad -exit -no_splash $(CORE_FLOW_DIR)/check_layout.tcl > $(DAMAGED_BUILD)/core_flipped.txt 2>&1; \
+	    status=$$?; grep '^MISS\|^LAYOUT' $(DAMAGED_BUILD)/core_flipped.txt; echo "exit status $$status"; \
+	    [ $$status -eq 1 ] && grep -q '^MISS: synapse memories' $(DAMAGED_BUILD)/core_flipped.txt
+
+# The ingress valid port moved to the north edge
+check-top-pin-north: $(TOP_RESULTS)/3_placed.def
+	mkdir -p $(DAMAGED_BUILD)
+	python3 $(CORE_FLOW_DIR)/damage_def.py $< $(DAMAGED_BUILD)/top_pin_north.def --pin-north ingress_valid
+	LAYOUT_DEF=$(DAMAGED_BUILD)/top_pin_north.def NETLIST=$(TOP_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(TOP_CONFIG) \
+	    openroad -exit -no_splash $(TOP_FLOW_DIR)/check_top_layout.tcl > $(DAMAGED_BUILD)/top_pin_north.txt 2>&1; \
+	    status=$$?; grep '^FAIL\|^Layout check' $(DAMAGED_BUILD)/top_pin_north.txt; echo "exit status $$status"; \
+	    [ $$status -eq 1 ] && grep -q '^FAIL pin_side .* 1 port shapes off the south edge' $(DAMAGED_BUILD)/top_pin_north.txt
