@@ -31,6 +31,8 @@ figures-routed:
 
 # Own checks on damaged inputs, each of which must fail with its message
 DAMAGED_BUILD ?= build/damaged
+DAMAGED_CORE_DEF ?= $(CORE_RESULTS)/3_placed.def
+DAMAGED_TOP_DEF ?= $(TOP_RESULTS)/3_placed.def
 
 # The SLVT bound tightened to 5%
 figures-tight:
@@ -50,7 +52,7 @@ figures-wide-channel:
 	    [ $$status -eq 1 ] && grep -q '^FAIL  cells_top channel_width' $(FIGURES_BUILD)/wide_channel.txt
 
 # A synapse memory turned with its pins west
-check-core-flipped: $(CORE_RESULTS)/3_placed.def
+check-core-flipped: $(DAMAGED_CORE_DEF)
 	mkdir -p $(DAMAGED_BUILD)
 	python3 $(CORE_FLOW_DIR)/damage_def.py $< $(DAMAGED_BUILD)/core_flipped.def \
 	    --orient 'u_fetch.g_ram\[3\].u_ram.u_macro' N
@@ -60,7 +62,7 @@ check-core-flipped: $(CORE_RESULTS)/3_placed.def
 	    [ $$status -eq 1 ] && grep -q '^MISS: synapse memories' $(DAMAGED_BUILD)/core_flipped.txt
 
 # The ingress valid port moved to the north edge
-check-top-pin-north: $(TOP_RESULTS)/3_placed.def
+check-top-pin-north: $(DAMAGED_TOP_DEF)
 	mkdir -p $(DAMAGED_BUILD)
 	python3 $(CORE_FLOW_DIR)/damage_def.py $< $(DAMAGED_BUILD)/top_pin_north.def --pin-north ingress_valid
 	LAYOUT_DEF=$(DAMAGED_BUILD)/top_pin_north.def NETLIST=$(TOP_RESULTS)/1_2_yosys.v FLOW_CONFIG=$(TOP_CONFIG) \

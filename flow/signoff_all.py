@@ -167,6 +167,8 @@ def run(item, env):
         item.verdict, item.figure = "FAIL", f"exit {status}, {figure}"
     else:
         item.verdict, item.figure = ("PASS" if passed else "FAIL"), figure
+    if len(item.figure) > 100:
+        item.figure = item.figure[:97] + "..."
     print(f"{item.verdict:4}  {item.name:22} {item.figure}  [{item.seconds / 60:.0f} min]", flush=True)
 
 
