@@ -33,6 +33,7 @@ judge() {
         echo "pass  $2"
     else
         echo "FAIL  $2   ($1)"
+        grep -m 3 '^MISS' "$1"
         status=1
     fi
 }
