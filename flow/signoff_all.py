@@ -56,10 +56,10 @@ def judge_scan(text):
 
 
 def judge_four_state_core(text):
-    if re.search(r"^pass  poppy four-state reset_min$", text, re.M):
+    if re.search(r"^pass  .*four-state reset_min$", text, re.M):
         return True, "reset_min, no control output unknown"
-    found = last_match(r"^(MISS .*)$", read_or_empty(REPO / "build/tb_core/logs/poppy_four_state.log"))
-    return False, found or "no pass line"
+    found = re.search(r"^(MISS .*)$", text, re.M)
+    return False, found.group(1) if found else "no pass line"
 
 
 def judge_four_state_top(text):

@@ -28,9 +28,8 @@ four-state-unreset-core:
 	CORE_BENCH_FILES=$(UNRESET_CORE)/files.f CORE_BENCH_BUILD=$(UNRESET_CORE)/bench CORE_BENCH_THREADS=$(FOUR_STATE_THREADS) \
 	    tools/run_core_bench.sh four-state > $(UNRESET_CORE)/result.txt; \
 	    status=$$?; cat $(UNRESET_CORE)/result.txt; echo "exit status $$status"; \
-	    grep -m 3 'MISS' $(UNRESET_CORE)/bench/logs/poppy_four_state.log; \
-	    [ $$status -eq 1 ] && grep -q '^FAIL  poppy four-state reset_min' $(UNRESET_CORE)/result.txt && \
-	    grep -q 'control output unknown' $(UNRESET_CORE)/bench/logs/poppy_four_state.log
+	    [ $$status -eq 1 ] && grep -q '^FAIL .*four-state reset_min' $(UNRESET_CORE)/result.txt && \
+	    grep -q '^MISS .*control output unknown' $(UNRESET_CORE)/result.txt
 
 four-state-unreset-top:
 	rm -rf $(UNRESET_TOP) && mkdir -p $(UNRESET_TOP)
