@@ -67,8 +67,8 @@ Open:
 * The top's margins are thin (+5.1 ps setup, +3.3 ps hold), and its clock
   tree's result moves by tens of picoseconds with small layout changes, which
   [runs/top_port_skew.rst](runs/top_port_skew.rst) describes.
-* The four-state simulation (R6) runs in the benches' own scripts
-  (`tools/run_core_bench.sh`, `tb/run_top_bench.sh four-state`), outside CI.
+* The four-state simulation (R6) runs in `make signoff`
+  (`make four-state-core`, `make four-state-top`), outside CI.
 
 The top bench measures the latencies from the ports as round trips and splits
 them; `make flat-latency` also counts them at the cores' pins on the flat
@@ -96,7 +96,10 @@ latency counts on the flat routed netlist. Other targets:
 | `make routed` | sign-off's macros, grid, routing and slack checks on the routed levels |
 | `make equivalence` | proofs of the routed netlists against the RTL |
 | `make scan-shift-core`, `make scan-shift-top` | scan shift through every chain at 10 ns (the top takes about 40 minutes) |
-| `make signoff` | whole sign-off of the core, then of the top |
+| `make signoff` | everything that signs the design off (below) |
+| `make signoff-core`, `make signoff-top` | whole `signoff run` of one level, the core first |
+| `make four-state-core`, `make four-state-top` | four-state `reset_min` run of each bench: no control output unknown after reset |
+| `make figures-routed` | SLVT share, utilization, the top's aspect and channels, port skew at SS and FF, and the clock across each hop (after `make flat-timing`) |
 | `make check` | floorplan and scan targets on the placed layouts |
 | `make early` | `signoff run --early` on each level's placed DEF |
 | `make pictures` | the layout pictures in runs/pictures |
@@ -109,6 +112,27 @@ latency counts on the flat routed netlist. Other targets:
 
 `build/` holds every result and is rebuilt from committed files; a stage is
 redone when the content of its inputs changes.
+
+### Sign-off
+
+    make signoff SIGNOFF_FLAGS=--record
+
+builds both levels to GDS, then runs two lanes side by side. One runs the
+whole `signoff run` of the core (`-j 4`, about 30 minutes) and of the top
+(`-j 6`, about 66 minutes), then `flat-timing`, `flat-latency` and
+`figures-routed`. The other runs the project's own checks: scan shift of the
+top and of the core, the four-state runs and the layout checks. The first lane
+sets the length, about 96 minutes for the whole runs and then the flat timing
+and figures, on about 15 cores.
+`SIGNOFF_FLAGS` goes to both whole runs (`--record`, `--release`).
+
+Each item ends with one PASS or FAIL line and a short figure, kept in
+`build/signoff_summary.txt`, with each item's log in `build/signoff_all`. An
+item fails when its target fails, when its verdict line is missing or can't be
+read, or when it runs out of time, and `make signoff` then exits non-zero.
+`SIGNOFF_ONLY=four-state-core,check-core` runs a selection, which is no
+sign-off. Each own check has a target that runs it on damaged input and must
+see it fail ([runs/own_checks.rst](runs/own_checks.rst)).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with its flow scripts and the ASAP7 platform in `$FLOW_HOME`, Yosys,
