@@ -80,10 +80,11 @@ def judge_flat_timing(text):
 
 
 def judge_flat_latency(text):
-    counts = dict(re.findall(r"^(ingress|egress) at the core pins: (\d+) cycles, bound \d+: met$", text, re.M))
+    counts = {direction: (cycles, bound) for direction, cycles, bound in
+              re.findall(r"^(ingress|egress) at the core pins: (\d+) cycles, bound (\d+): met$", text, re.M)}
     if "FLAT LATENCY PASS" not in text or set(counts) != {"ingress", "egress"}:
         return False, last_match(r"^flat latency: (.*)$", text) or "no pass line"
-    return True, f"ingress {counts['ingress']}, egress {counts['egress']} cycles (bound 6)"
+    return True, "ingress {} cycles (bound {}), egress {} (bound {})".format(*counts["ingress"], *counts["egress"])
 
 
 def judge_figures(text):
@@ -191,22 +192,22 @@ def main():
                          f"SIGNOFF_TOP_JOBS={args.top_jobs}"]
 
     flow = Item("flow", ["flow", "views-routed-core", "place-core", "place-top"], 8 * HOUR, judge_flow)
-    # The command's runs, then what reads them or the routed netlists
+    # The command's runs, then what reads them
     command_lane = [
         Item("signoff neuron_core", ["signoff-core"], 2 * HOUR, judge_signoff("neuron_core"), signoff_variables),
         Item("signoff kasai_nc", ["signoff-top"], 3 * HOUR, judge_signoff("kasai_nc"), signoff_variables),
         Item("flat timing", ["flat-timing"], 2 * HOUR, judge_flat_timing),
-        Item("flat latency", ["flat-latency"], HOUR, judge_flat_latency, ["LATENCY_THREADS=4"]),
         Item("figures", ["figures-routed"], HOUR, judge_figures),
     ]
-    # The project's own checks on one thread or four, beside the command's runs
+    # The project's own checks on one to four threads beside the command's runs, quick ones first
     own_lane = [
-        Item("scan shift kasai_nc", ["scan-shift-top"], 2 * HOUR, judge_scan),
-        Item("scan shift neuron_core", ["scan-shift-core"], HOUR, judge_scan),
-        Item("four-state neuron_core", ["four-state-core"], HOUR // 2, judge_four_state_core),
-        Item("four-state kasai_nc", ["four-state-top"], HOUR // 2, judge_four_state_top),
         Item("layout neuron_core", ["check-core"], HOUR // 2, judge_check_core),
         Item("layout kasai_nc", ["check-top"], HOUR // 2, judge_check_top),
+        Item("four-state neuron_core", ["four-state-core"], HOUR // 2, judge_four_state_core),
+        Item("four-state kasai_nc", ["four-state-top"], HOUR // 2, judge_four_state_top),
+        Item("scan shift neuron_core", ["scan-shift-core"], HOUR, judge_scan),
+        Item("scan shift kasai_nc", ["scan-shift-top"], 2 * HOUR, judge_scan),
+        Item("flat latency", ["flat-latency"], HOUR, judge_flat_latency, ["LATENCY_THREADS=4"]),
     ]
 
     # A selection of items runs only those, and the run is then no sign-off.

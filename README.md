@@ -119,9 +119,9 @@ redone when the content of its inputs changes.
 
 builds both levels to GDS, then runs two lanes side by side. One runs the
 whole `signoff run` of the core (`-j 4`, about 30 minutes) and of the top
-(`-j 6`, about 66 minutes), then `flat-timing`, `flat-latency` and
-`figures-routed`. The other runs the project's own checks: scan shift of the
-top and of the core, the four-state runs and the layout checks. The first lane
+(`-j 6`, about 66 minutes), then `flat-timing` and `figures-routed`. The
+other runs the project's own checks: the layout checks, the four-state runs,
+scan shift of the core and of the top, and `flat-latency`. The first lane
 sets the length, about 96 minutes for the whole runs and then the flat timing
 and figures, on about 15 cores.
 `SIGNOFF_FLAGS` goes to both whole runs (`--record`, `--release`).
