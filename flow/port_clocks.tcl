@@ -141,7 +141,7 @@ verdict clocked_flops_$corner [expr {$unclocked == 0}] "$unclocked of [llength $
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set all_times {}
     set port_times {}
-    set latest ""
+    set farthest ""
     set worst -1.0
     dict for {name found} $arrival {
         lassign $found name_clock time
@@ -154,7 +154,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         }
     }
     if {![llength $all_times]} {
-        puts "clock $clock reaches no flop"
+        verdict port_skew_${clock}_$corner 0 "$clock reaches no flop"
         continue
     }
     set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
@@ -166,18 +166,17 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         lassign $entry name time
         if {abs($time - $mean) > $worst} {
             set worst [expr {abs($time - $mean)}]
-            set latest $name
+            set farthest $name
             set offset [expr {$time - $mean}]
         }
     }
     set times [lmap entry $port_times {lindex $entry 1}]
     set port_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set bound $skew_bound
     puts [format "insertion_%s_%s mean %.1f ps over %d flops, port registers %.1f to %.1f ps (mean %.1f) over %d" \
         $clock $corner $mean [llength $all_times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         $port_mean [llength $times]]
-    verdict port_skew_${clock}_$corner [expr {$worst <= $bound}] \
-        [format "%.1f ps from the mean, at most %.1f (%s, %+.1f ps)" $worst $bound $latest $offset]
+    verdict port_skew_${clock}_$corner [expr {$worst <= $skew_bound}] \
+        [format "%.1f ps from the mean, at most %.1f (%s, %+.1f ps)" $worst $skew_bound $farthest $offset]
 }
 
 if {$failures > 0} {
