@@ -34,12 +34,15 @@ DAMAGED_BUILD ?= build/damaged
 DAMAGED_CORE_DEF ?= $(CORE_RESULTS)/3_placed.def
 DAMAGED_TOP_DEF ?= $(TOP_RESULTS)/3_placed.def
 
-# The SLVT bound tightened to 5%
+# The SLVT bound tightened to 5% and the port skew bound to 5 ps
 figures-tight:
-	$(FIGURES) --slvt-limit 0.05 --out $(FIGURES_BUILD)/tight > $(FIGURES_BUILD)/tight.txt 2>&1; \
+	mkdir -p $(FIGURES_BUILD)
+	$(FIGURES) --slvt-limit 0.05 --skew-bound 5 --out $(FIGURES_BUILD)/tight > $(FIGURES_BUILD)/tight.txt 2>&1; \
 	    status=$$?; cat $(FIGURES_BUILD)/tight.txt; echo "exit status $$status"; \
 	    [ $$status -eq 1 ] && grep -q '^FAIL  cells_core slvt_share' $(FIGURES_BUILD)/tight.txt && \
-	    grep -q '^FAIL  cells_top slvt_share' $(FIGURES_BUILD)/tight.txt
+	    grep -q '^FAIL  cells_top slvt_share' $(FIGURES_BUILD)/tight.txt && \
+	    grep -q '^FAIL  clocks_core_SS port_skew_clk_SS' $(FIGURES_BUILD)/tight.txt && \
+	    grep -q '^FAIL  clocks_top_FF port_skew_clk_FF' $(FIGURES_BUILD)/tight.txt
 
 # Pair 1 moved 4 um north, which widens the channel below it to about 15 um
 figures-wide-channel:
