@@ -24,8 +24,10 @@ Target                         Damage                                           
 ``four-state-unreset-top``     the reset of ``entry_valid`` in                   ``egress_valid is unknown``
                                ``egress_merge.v`` made an empty statement in a
                                copy of the RTL
-``figures-tight``              SLVT bound tightened from 32% to 5%               ``FAIL cells_core slvt_share`` and
-                                                                                 ``FAIL cells_top slvt_share``
+``figures-tight``              SLVT bound tightened from 32% to 5% and port      ``FAIL cells_core slvt_share``,
+                               skew bound from 34 ps to 5 ps                     ``FAIL cells_top slvt_share`` and
+                                                                                 ``FAIL ... port_skew_clk_SS`` (core),
+                                                                                 ``FAIL ... port_skew_clk_FF`` (top)
 ``figures-wide-channel``       pair 1 (``u_core2``, ``u_core3``) moved 4 um      ``FAIL cells_top channel_width``
                                north in a copy of the routed DEF
 =============================  ================================================  ==========================================
@@ -74,11 +76,17 @@ Figures
 -------
 
 The figures script relays each session's verdicts and fails on a failed or
-missing one. With the SLVT bound at 5%::
+missing one. With the SLVT bound at 5% and the port skew bound at 5 ps, every
+SLVT and core-clock skew line fails (the ring clock's line passes at the top,
+2.9 and 3.5 ps)::
 
     FAIL  cells_core slvt_share              8.8% of 41867 cells, at most 5%, 0 cells of no known threshold
     FAIL  cells_top slvt_share               31.6% of 12581 cells, at most 5%, 0 cells of no known threshold
-    Figures: 19 passed, 2 failed, 23 for information
+    FAIL  clocks_core_SS port_skew_clk_SS    11.9 ps from the mean, at most 5.0 (u_event_out.out_valid_q$_SDFFE_PP0P_, -11.9 ps)
+    FAIL  clocks_top_SS port_skew_clk_SS     19.6 ps from the mean, at most 5.0 (u_station0.u_merge.run[2]$_SDFFE_PP0P_, +19.6 ps)
+    FAIL  clocks_core_FF port_skew_clk_FF    6.0 ps from the mean, at most 5.0 (u_event_out.out_valid_q$_SDFFE_PP0P_, -6.0 ps)
+    FAIL  clocks_top_FF port_skew_clk_FF     9.5 ps from the mean, at most 5.0 (u_station0.u_fork.u_buffer.head_data[8]$_SDFF_PP0_, +9.5 ps)
+    Figures: 13 passed, 8 failed, 23 for information
     exit status 1
 
 With pair 1 moved north, the channel below it is 15.07 um and the one above
@@ -90,9 +98,8 @@ With pair 1 moved north, the channel below it is 15.07 um and the one above
     Figures: 20 passed, 1 failed, 23 for information
     exit status 1
 
-Both runs read the hops from one flat run (``func_SS``), which is all that was
-at hand. The port-skew bound and the aspect window were not tried on damaged
-input.
+Both runs read the hops from one flat run (``func_SS``). The aspect window was
+not tried on damaged input.
 
 Summary of ``make signoff``
 ---------------------------
