@@ -13,3 +13,9 @@ flat-r2,2026-12-23,ec03409,kasai_nc flat with eight routed cores (layouts of 946
 flat-r3,2026-12-23,421234d,kasai_nc flat with eight routed cores,flat timing (func and shift at SS and FF),5.7,0.0,8.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst
 flat-r4,2026-12-23,95d627b,kasai_nc flat with eight routed cores (layouts of flat-r3; sign-off's parasitics),flat timing (func and shift at SS and FF),5.1,0.0,3.3,not applicable,not applicable,255922 (die 230.904 x 1108.350),flat_timing.rst
 top-r2,2026-12-23,421234d,kasai_nc,GDS on core-r3's routed views; whole sign-off PASS,5.1,0,3.3,0 (gcell edges over derated capacity in the spine only),0,255922 (die 230.904 x 1108.350),signoff_whole.rst
+top-t2,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,3.0,0,8.4,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
+top-t4,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-20.3,-1401,6.9,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
+top-t5,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-8.4,-119.2,5.2,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
+top-t6,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-8.9,-135.2,2.8,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
+top-t7,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-3.8,-23.6,2.4,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
+top-t9,2026-12-23,a9f42aa,kasai_nc,GDS; sign-off slack and clocks and 21 other checks pass (run kasai_nc.pre),2.8,0,0.4,not measured,0 (sign-off routing),255922 (die 230.904 x 1108.350),top_clock_tree.rst

@@ -34,7 +34,7 @@ load is the station above (``g_upward_reset``), so each hop is a two-pin wire,
 and station k (k of 1 to 3) enters and leaves reset k + 1 cycles after station
 0. The minimum reset length of the interface (4 ring clock periods, 59 core
 clock periods) is far longer than the four cycles of the climb, and the bench's
-``reset_min`` run asserts each reset at that length. Setup on the hops (run t9):
+``reset_min`` run asserts each reset at that length. Setup on the hops (run top-t9):
 
 =========================================  ============
 Path                                       Setup, SS
@@ -63,7 +63,7 @@ that balance allows:
   those to each pair's middle. Every band gets its clock through the same
   stages and the same length of wire, so a routed wire that is slower than its
   estimate moves every band alike. A straight trunk from the port with BUFx12
-  (run t2) had put band 3 some 80 ps later after routing than estimated, and
+  (run top-t2) had put band 3 some 80 ps later after routing than estimated, and
   ``u_station0`` came 41 ps before the mean, which failed port skew at every
   corner.
 * The walk down the builder's tree goes on through buffers that drive a single
@@ -85,7 +85,7 @@ The port reference
 
 With the new tree the ingress paths still missed setup by 8 ps while they held
 32 ps of hold at FF, where 6 ps is asked. The routed repair read the same paths
-17 ps better in setup than sign-off, also with exact extraction (run t7). The
+17 ps better in setup than sign-off, also with exact extraction (run top-t7). The
 cause was the reference register. The flow picks the register at the mean
 clock arrival once, after the tree on placement estimates, and every later
 stage's constraints carry that register. On the routed top it lay 27 ps before
@@ -101,19 +101,19 @@ hold buffers put in before routing are never taken out.
 Results
 -------
 
-=====  ===========================================  ==========  =========  ===========  ==========
-Run    Change                                       Setup SS    Hold       Port skew    Mean SS
-=====  ===========================================  ==========  =========  ===========  ==========
-r2     recorded top (old RTL, padded trunk)         +5.1 ps     +3.3 ps    23.6 ps      833 ps
-t2     new RTL, straight BUFx12 trunk, least pads   +3.0 ps     +8.4 ps    41.1 ps      846 ps
-t4     binary trunk of BUFx16f                      -20.3 ps    +6.9 ps    9.7 ps       778 ps
-t5     and no delay chains above cores              -8.4 ps     +5.2 ps    8.7 ps       730 ps
-t6     hold margin 0, routed margins 30 and 25 ps   -8.9 ps     +2.8 ps    18.5 ps      735 ps
-t7     exact extraction in the routed repair        -3.8 ps     +2.4 ps    18.9 ps      737 ps
-t9     port reference picked on the routed layout   +2.8 ps     +0.4 ps    20.9 ps      724 ps
-=====  ===========================================  ==========  =========  ===========  ==========
+======  ===========================================  ==========  =========  ===========  ==========
+Run     Change                                       Setup SS    Hold       Port skew    Mean SS
+======  ===========================================  ==========  =========  ===========  ==========
+top-r2  recorded top (old RTL, padded trunk)         +5.1 ps     +3.3 ps    23.6 ps      833 ps
+top-t2  new RTL, straight BUFx12 trunk, least pads   +3.0 ps     +8.4 ps    41.1 ps      846 ps
+top-t4  binary trunk of BUFx16f                      -20.3 ps    +6.9 ps    9.7 ps       778 ps
+top-t5  and no delay chains above cores              -8.4 ps     +5.2 ps    8.7 ps       730 ps
+top-t6  hold margin 0, routed margins 30 and 25 ps   -8.9 ps     +2.8 ps    18.5 ps      735 ps
+top-t7  exact extraction in the routed repair        -3.8 ps     +2.4 ps    18.9 ps      737 ps
+top-t9  port reference picked on the routed layout   +2.8 ps     +0.4 ps    20.9 ps      724 ps
+======  ===========================================  ==========  =========  ===========  ==========
 
-Port skew is the largest of SS, TT and FF. In t9 every check of slack and
+Port skew is the largest of SS, TT and FF. In top-t9 every check of slack and
 clocks passes. Between registers, setup at SS is at least +24 ps (the spine
 hops had +3.0 ps in t2) and hold at FF at least +6.7 ps.
 
