@@ -115,7 +115,7 @@ top-t9  port reference picked on the routed layout   +2.8 ps     +0.4 ps    20.9
 
 Port skew is the largest of SS, TT and FF. In top-t9 every check of slack and
 clocks passes. Between registers, setup at SS is at least +24 ps (the spine
-hops had +3.0 ps in t2) and hold at FF at least +6.7 ps.
+hops had +3.0 ps in top-t2) and hold at FF at least +6.7 ps.
 
 What still binds
 ----------------
