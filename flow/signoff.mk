@@ -10,7 +10,7 @@ SIGNOFF_ONLY ?=
 
 # Both levels to GDS, then the whole runs beside the project's own checks; one line an item
 signoff:
-	python3 flow/signoff_all.py --summary $(SIGNOFF_SUMMARY) --flags "$(SIGNOFF_FLAGS)" \
+	python3 flow/signoff_all.py --summary $(SIGNOFF_SUMMARY) --flags="$(SIGNOFF_FLAGS)" \
 	    --core-jobs $(SIGNOFF_CORE_JOBS) --top-jobs $(SIGNOFF_TOP_JOBS) --only "$(SIGNOFF_ONLY)"
 
 signoff-core: final-core
