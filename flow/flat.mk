@@ -50,5 +50,7 @@ flat-timing:
 	@failed=0; \
 	python3 $(FLAT_FLOW_DIR)/flat_report.py $(FLAT_BUILD) $(FLAT_RUNS) || failed=1; \
 	python3 $(FLAT_FLOW_DIR)/bus_layers.py $(FLAT_TOP_RESULTS)/6_final.def $(FLAT_BUILD)/func_SS/segment_nets.txt \
-	    100 262.98 50 > $(FLAT_BUILD)/func_SS/segment_layers.txt || failed=1; \
+	    100 263.25 50 > $(FLAT_BUILD)/func_SS/segment_layers.txt || failed=1; \
+	python3 $(FLAT_FLOW_DIR)/bus_layers.py $(FLAT_TOP_RESULTS)/6_final.def $(FLAT_BUILD)/shift_SS/wire_nets.txt \
+	    100 263.25 50 > $(FLAT_BUILD)/shift_SS/wire_layers.txt || failed=1; \
 	exit $$failed

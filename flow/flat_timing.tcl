@@ -286,13 +286,13 @@ proc top_net {pin} {
     if {[string match u_core* $name]} { return "" }
     return $name
 }
-proc segment_nets {launch capture} {
+proc segment_nets {launch capture {trace timing}} {
     set ahead {}
-    foreach pin [get_fanout -from $launch -flat] {
+    foreach pin [get_fanout -from $launch -flat -trace_arcs $trace] {
         if {![catch {get_full_name $pin} name]} { dict set ahead $name 1 }
     }
     set nets {}
-    foreach pin [get_fanin -to $capture -flat] {
+    foreach pin [get_fanin -to $capture -flat -trace_arcs $trace] {
         if {[catch {get_full_name $pin} name] || ![dict exists $ahead $name]} continue
         set net [top_net $pin]
         if {$net ne ""} { dict set nets $net 1 }
@@ -363,6 +363,69 @@ foreach segment $segments {
     set nets [segment_nets $launch $capture]
     if {$setup eq "-" || $hold eq "-" || ![llength $nets]} { lappend missing $name }
     puts $table [format "%-26s %6d %10s %10s" $name [llength $nets] $setup $hold]
+    puts $net_file "$name\t[join $nets \t]"
+}
+close $table
+close $net_file
+
+# Scan and reset wires
+# Each entry: name, launching objects, capturing objects, path options, and the sides that the
+# mode's constraints leave untimed. Those print "off"; a side that should be timed and has no
+# path fails the run. scan_en and test_mode are held by case analysis in both modes, so they
+# have nets and no slack, and the nets of a wire with no timed side are traced through every arc.
+set scan_in_ports [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format "scan_in\[%d\]" $chain }]]
+set scan_out_ports [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format "scan_out\[%d\]" $chain }]]
+set reset_sync [registers_in u_rst_sync]
+set ring_reset_sync [registers_in u_ring_rst_sync]
+# The synchronizers keep their instance name with a slash in flat register names.
+if {![llength $reset_sync] || ![llength $ring_reset_sync]} {
+    set reset_sync [lmap name [lsort [array names register u_rst_sync*]] { set register($name) }]
+    set ring_reset_sync [lmap name [lsort [array names register u_ring_rst_sync*]] { set register($name) }]
+}
+if {![llength $reset_sync] || ![llength $ring_reset_sync]} { error "no registers found in the reset synchronizers" }
+set untimed_setup [dict get {func setup shift {}} $mode]
+set wires {}
+lappend wires [list "scan_in to the cores" $scan_in_ports [get_pins u_core*/scan_in*] \
+    [list -from $scan_in_ports -through [get_pins u_core*/scan_in*]] $untimed_setup]
+lappend wires [list "the cores to scan_out" [get_pins u_core*/scan_out*] $scan_out_ports \
+    [list -through [get_pins u_core*/scan_out*] -to $scan_out_ports] $untimed_setup]
+lappend wires [list "scan_en to the cores" [get_ports scan_en] [get_pins u_core*/scan_en] {} {setup hold}]
+lappend wires [list "test_mode to the cores" [get_ports test_mode] [get_pins u_core*/test_mode] {} {setup hold}]
+foreach port {rst_n ring_rst_n} sync [list $reset_sync $ring_reset_sync] name {u_rst_sync u_ring_rst_sync} {
+    lappend wires [list "$port to the cores" [get_ports $port] [get_pins u_core*/$port] \
+        [list -from [get_ports $port] -through [get_pins u_core*/$port]] hold]
+    lappend wires [list "$port to $name" [get_ports $port] [data_pins $sync] [list -from [get_ports $port] -to $sync] hold]
+}
+# With test_mode high the synchronizer's output multiplexer passes the raw reset, so in shift
+# mode the synchronizer's registers launch nothing.
+lappend wires [list "u_rst_sync to u_station0" [output_pins $reset_sync] [data_pins [capturing_in u_station0]] \
+    [list -from $reset_sync -to [capturing_in u_station0]] [dict get {func {} shift {setup hold}} $mode]]
+for {set index 0} {$index < 3} {incr index} {
+    set upward [registers_in u_station$index.g_upward_reset]
+    if {[llength $upward] != 1} { error "u_station$index: expected one upward reset register, found [llength $upward]" }
+    set upper_capture [capturing_in u_station[expr {$index + 1}]]
+    lappend wires [list "u_station$index reset to u_station[expr {$index + 1}]" [output_pins $upward] [data_pins $upper_capture] \
+        [list -from $upward -to $upper_capture] {}]
+}
+
+set table [open $out/wires.txt w]
+set net_file [open $out/wire_nets.txt w]
+puts $table [format "%-32s %6s %10s %10s" wire nets setup_ps hold_ps]
+foreach wire $wires {
+    lassign $wire name launch capture options untimed
+    set slack {}
+    foreach side {setup hold} path_delay {max min} {
+        if {$side in $untimed} {
+            lappend slack off
+            continue
+        }
+        set value [segment_slack $path_delay $options]
+        if {$value eq "-"} { lappend missing "$name ($side)" }
+        lappend slack $value
+    }
+    set nets [segment_nets $launch $capture [expr {[llength $untimed] == 2 ? "all" : "timing"}]]
+    if {![llength $nets]} { lappend missing "$name (nets)" }
+    puts $table [format "%-32s %6d %10s %10s" $name [llength $nets] {*}$slack]
     puts $net_file "$name\t[join $nets \t]"
 }
 close $table
@@ -459,7 +522,7 @@ foreach segment $segments {
 close $hops
 
 # Every section must be complete; the slack itself is judged over all runs
-foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt port_paths.txt hop_clocks.txt} {
+foreach section {summary.txt parasitics.txt constraints.sdc worst_paths.rpt boundary_paths.rpt port_registers.txt segments.txt segment_nets.txt wires.txt wire_nets.txt port_paths.txt hop_clocks.txt} {
     if {![file exists $out/$section] || [file size $out/$section] == 0} { error "section $section was not written" }
 }
 if {[llength $missing]} {
