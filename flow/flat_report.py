@@ -107,7 +107,7 @@ def read_ports(folder):
     if lines[0].split()[:3] != ["port", "kind", "flat_ps"]:
         raise Incomplete("port_paths.txt: no header")
     for line in lines[1:]:
-        if not re.match(rf"^\S+\s+(setup|output)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)\s+\S+$", line):
+        if not re.match(rf"^\S+\s+(setup|output)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)\s+{NUMBER}\s+\S+$", line):
             raise Incomplete(f"port_paths.txt: unread line '{line}'")
     if len(lines) - 1 != PORT_COUNT:
         raise Incomplete(f"port_paths.txt has {len(lines) - 1} ports, not {PORT_COUNT}")

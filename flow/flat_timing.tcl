@@ -447,7 +447,13 @@ proc pin_slew {pin} {
 }
 set clock_slew [pin_slew [sta::find_pin clk]]
 set file [open $out/port_paths.txt w]
-puts $file [format "%-18s %-7s %9s %9s %10s %6s %9s  %s" port kind flat_ps slack_ps clock_slew port_slew load other_end]
+# The wire column is the delay of the port's own net, from the port to the first pin or from
+# the last pin to the port. A view's table takes that net as a lumped load and leaves its
+# resistance out.
+proc net_delay {from to} {
+    expr {[get_property $to arrival] - [get_property $from arrival]}
+}
+puts $file [format "%-18s %-7s %9s %9s %10s %6s %9s %7s  %s" port kind flat_ps slack_ps clock_slew port_slew load wire_ps other_end]
 foreach port [get_ports {ingress_valid ingress_data[*] egress_ready}] {
     set name [get_full_name $port]
     set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
@@ -457,8 +463,9 @@ foreach port [get_ports {ingress_valid ingress_data[*] egress_ready}] {
     set start [lindex $points 0]
     set data [expr {[$end data_arrival_time] * 1e12 - [get_property $start arrival]}]
     set setup [expr {$data - [$end target_clk_delay] * 1e12 + [$end margin] * 1e12}]
-    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s  %s" $name setup $setup [get_property $end slack] \
-        $clock_slew [pin_slew [get_property $start pin]] - [get_full_name [get_property $end endpoint]]]
+    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s %7.1f  %s" $name setup $setup [get_property $end slack] \
+        $clock_slew [pin_slew [get_property $start pin]] - [net_delay $start [lindex $points 1]] \
+        [get_full_name [get_property $end endpoint]]]
 }
 foreach port [get_ports {ingress_ready egress_valid egress_data[*]}] {
     set name [get_full_name $port]
@@ -469,9 +476,9 @@ foreach port [get_ports {ingress_ready egress_valid egress_data[*]}] {
     if {$end eq ""} { error "no path from a register to $name" }
     set points [get_property $end points]
     if {![dict exists $load $name]} { error "no load on $name in the applied constraints" }
-    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s  %s" $name output [expr {[$end data_arrival_time] * 1e12}] \
+    puts $file [format "%-18s %-7s %9.1f %9.1f %10.1f %6.1f %9s %7.1f  %s" $name output [expr {[$end data_arrival_time] * 1e12}] \
         [get_property $end slack] $clock_slew [pin_slew [get_property [lindex $points end] pin]] [dict get $load $name] \
-        [get_full_name [get_property $end startpoint]]]
+        [net_delay [lindex $points end-1] [lindex $points end]] [get_full_name [get_property $end startpoint]]]
 }
 close $file
 

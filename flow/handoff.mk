@@ -102,10 +102,11 @@ HANDOFF_DAMAGED := $(HANDOFF_REPO_DIR)/build/handoff_damaged
 
 handoff-damaged:
 	@failed=0; \
-	for damage in arc port; do \
+	for damage in arc port corner; do \
 	    rm -rf $(HANDOFF_DAMAGED)/$$damage; mkdir -p $(HANDOFF_DAMAGED)/$$damage; \
 	    cp -a $(HANDOFF_TOP) $(HANDOFF_DAMAGED)/$$damage/kasai_nc; \
-	    python3 $(HANDOFF_FLOW_DIR)/handoff_damage.py $$damage $(HANDOFF_TOP)/kasai_nc_SS.lib $(HANDOFF_DAMAGED)/$$damage/kasai_nc/kasai_nc_SS.lib || exit 1; \
+	    corner=SS; [ $$damage = corner ] && corner=FF; \
+	    python3 $(HANDOFF_FLOW_DIR)/handoff_damage.py $$damage $(HANDOFF_TOP)/kasai_nc_SS.lib $(HANDOFF_DAMAGED)/$$damage/kasai_nc/kasai_nc_$$corner.lib || exit 1; \
 	    echo "damaged view: $$damage"; \
 	    ( $(call handoff_check,kasai_nc,$(HANDOFF_DAMAGED)/$$damage/kasai_nc,--flat $(HANDOFF_FLAT) --tolerance $(HANDOFF_TOLERANCE) \
 	        --table $(HANDOFF_DAMAGED)/$$damage/south_ports.txt) ) \

@@ -211,6 +211,36 @@ def check_level(level, views, out):
             if port in pins and not pins[port]["timing"]:
                 faults.append(f"{level}_{corner}.lib: port {port} has no arc")
 
+    # Corners in order
+    # A view written with more than one corner loaded took the slow clock-to-output at the fast
+    # corner, which hides hold misses at the level above. Each clock-to-output table must
+    # therefore fall from SS to TT to FF, read at its smallest slew and load.
+    def output_tables(pins):
+        tables = {}
+        for name, pin in pins.items():
+            for timing in pin["timing"]:
+                attributes = timing["attributes"]
+                if attributes.get("timing_type") not in ("rising_edge", "falling_edge") \
+                        or attributes.get("related_pin") not in CLOCKS:
+                    continue
+                for kind in ("cell_rise", "cell_fall"):
+                    if kind in timing["tables"]:
+                        group = "early" if "sdf_cond" in attributes else "late"
+                        tables[(name, attributes["related_pin"], group, kind)] = numbers(timing["tables"][kind]["attributes"]["values"])[0]
+        return tables
+
+    delays = {corner: output_tables(libraries[corner][0]) for corner in CORNERS}
+    if not delays["SS"]:
+        faults.append(f"{level}_SS.lib: no clock-to-output table to compare across corners")
+    for key in sorted(delays["SS"]):
+        if not all(key in delays[corner] for corner in CORNERS):
+            continue
+        slow, typical, fast = (delays[corner][key] for corner in CORNERS)
+        if not fast < typical < slow:
+            name, clock, group, kind = key
+            faults.append(f"{level}_FF.lib: {group} {kind} of {name} from {clock} not below TT and SS "
+                          f"({fast:.1f}, {typical:.1f}, {slow:.1f})")
+
     # Parasitics and timing
     for mode in MODES:
         fields = read_list(out.parent / mode / "annotation.txt")[0]
@@ -252,7 +282,7 @@ def compare_ports(libraries, flat, tolerance, report, derate):
     faults = []
     pins, templates = libraries["SS"]
     ports = read_flat_ports(flat)
-    lines = [f"{'port':18} {'kind':7} {'view ps':>8} {'flat ps':>8} {'diff ps':>8}  flat endpoint"]
+    lines = [f"{'port':18} {'kind':7} {'view ps':>8} {'flat ps':>8} {'wire ps':>8} {'diff ps':>8}  flat endpoint"]
     for port, row in sorted(ports.items(), key=lambda item: (item[1]["kind"], item[0])):
         kind = row["kind"]
         pin = pins.get(port)
@@ -273,9 +303,12 @@ def compare_ports(libraries, flat, tolerance, report, derate):
         if kind == "output":
             view *= derate
         measured = float(row["flat_ps"])
-        difference = view - measured
+        # The view takes an output's own net as a lumped load, so the resistive delay of that net
+        # to the pin is not in its tables. It is taken off the flat figure before comparing.
+        wire = float(row["wire_ps"]) if kind == "output" else 0.0
+        difference = view - (measured - wire)
         mark = "" if abs(difference) <= tolerance else "  beyond tolerance"
-        lines.append(f"{port:18} {kind:7} {view:8.1f} {measured:8.1f} {difference:8.1f}  {row['other_end']}{mark}")
+        lines.append(f"{port:18} {kind:7} {view:8.1f} {measured:8.1f} {wire:8.1f} {difference:8.1f}  {row['other_end']}{mark}")
         if mark:
             faults.append(f"{port}: the view's {kind} is {view:.1f} ps, flat timing's {measured:.1f} ps")
     report.write_text("\n".join(lines) + "\n")

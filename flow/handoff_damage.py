@@ -36,6 +36,12 @@ def main():
         start = pin + found.start()
         text = text[:start] + text[group_end(text, start):]
         print(f"{target.name}: setup arc of {name} taken out")
+    elif damage == "corner":
+        # The slow view under the fast view's name, as a session with both corners loaded wrote it
+        text = re.sub(r"library\s*\(\s*\"?kasai_nc_SS\"?\s*\)", "library (kasai_nc_FF)", text, count=1)
+        if "kasai_nc_FF" not in text:
+            raise SystemExit("no library kasai_nc_SS to rename")
+        print(f"{target.name}: the SS view's delays under the FF view's name")
     else:
         raise SystemExit(f"unknown damage {damage}")
     target.write_text(text)
