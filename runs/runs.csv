@@ -19,3 +19,7 @@ top-t5,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-of
 top-t6,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-8.9,-135.2,2.8,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
 top-t7,2026-12-23,ced5766 (trunk script not yet committed),kasai_nc,GDS; sign-off slack and clocks only,-3.8,-23.6,2.4,not measured,not checked,255922 (die 230.904 x 1108.350),top_clock_tree.rst
 top-t9,2026-12-23,a9f42aa,kasai_nc,GDS; sign-off slack and clocks and 21 other checks pass (run kasai_nc.pre),2.8,0,0.4,not measured,0 (sign-off routing),255922 (die 230.904 x 1108.350),top_clock_tree.rst
+core-r4,2026-12-24,074f09b,neuron_core,GDS; whole sign-off PASS in the closing run,10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),closing.rst
+top-r3,2026-12-24,074f09b,kasai_nc,GDS on core-r4's routed views; whole sign-off PASS in the closing run,2.8,0,0.4,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
+flat-r5,2026-12-24,074f09b,kasai_nc flat with eight routed cores (layouts of core-r4 and top-r3; sign-off's parasitics),flat timing (func and shift at SS and FF) in the closing run,2.8,0.0,0.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
+flat-r6,2026-12-24,a818e74,kasai_nc flat with eight routed cores (layouts of core-r4 and top-r3; sign-off's parasitics),flat timing (func and shift at SS and FF) with the scan and reset wires and port net delays,2.8,0.0,0.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst

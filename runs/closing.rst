@@ -1,0 +1,119 @@
+Closing run
+===========
+
+The closing run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 074f09b into an empty build folder, on 2026-12-24 from 01:21 to
+03:05, 104 minutes on 15 cores. It built both levels to GDS (4 minutes), then
+ran the sign-off command's whole runs of the core and the top with
+``--record`` in one lane and the project's own checks in the other. The whole
+runs are core-r4 and top-r3, and the flat timing is flat-r5
+(``runs/runs.csv``). ``runs/signoff.csv`` is the file that the two whole runs
+wrote.
+
+The same command on the same commit ran once before, on another machine, on
+2026-12-23 (from 23:36). Its whole runs and own checks gave the same verdicts
+and the same figures as far as that session read them (slack, port skew,
+clock arrival, IR drop, power, cell counts, mutants and coverage), but the
+machine was replaced before its flat timing ended and its results were lost.
+The run here is the one recorded. Commit 074f09b differs from 4a5eee7 of that
+first run only in two committed pictures.
+
+A start before that, at commit 7aa41f6, built both levels but ended its whole
+runs at once, for two faults of the driver's set-up. ``--record --release``
+together is refused by the command (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), and the driver then
+took ``--record`` alone for an option of its own. Commit 4a5eee7 passes the
+flags as one argument, and the release runs are runs of their own
+(``runs/release.rst``).
+
+Summary
+-------
+
+The driver's lines as it printed them, in the order the items ended::
+
+    PASS  flow                   both levels to GDS, placed views and routed core views  [4 min]
+    PASS  layout neuron_core     15 checks ok  [0 min]
+    PASS  layout kasai_nc        35 checks pass  [0 min]
+    PASS  four-state neuron_core reset_min, no control output unknown  [0 min]
+    PASS  four-state kasai_nc    reset_min BENCH PASS, 2 s  [0 min]
+    PASS  scan shift neuron_core 2 of 2 chains shift  [3 min]
+    PASS  signoff neuron_core    SIGNOFF PASS, 28 passed  [28 min]
+    PASS  scan shift kasai_nc    18 of 18 chains shift  [35 min]
+    PASS  flat latency           ingress 5 cycles (bound 6), egress 4 (bound 6)  [0 min]
+    PASS  signoff kasai_nc       SIGNOFF PASS, 29 passed  [53 min]
+    PASS  flat timing            4 runs, setup +2.8 ps (func SS), hold +0.4 ps (func FF)  [18 min]
+    PASS  figures                21 passed, 0 failed, SLVT 8.8% / 18.0%, port skew clk at most 11.9 ps  [1 min]
+    SIGN-OFF PASS: 12 of 12 items pass, 104 min (logs in build/signoff_all)
+
+Verdict lines of the whole runs::
+
+    SIGNOFF PASS neuron_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kasai_nc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run that writes the record. The top's
+``levels`` check passed, and its ``drc`` took 3,156 s of the top's 53 minutes.
+
+Against the earlier runs
+------------------------
+
+core-r3 and top-r2 are the recorded whole runs from before RTL freeze
+(``runs/signoff_whole.rst``), and flat-r4 is flat timing of their layouts on
+sign-off's parasitics (``runs/flat_timing.rst``). The top's changes between
+them are recorded in ``runs/top_clock_tree.rst``. The core's RTL did not change
+at freeze, and core-r4 gives every figure of core-r3.
+
+==============================  ===============  ===============  ===============  ===============
+Figure                          core-r3          core-r4          top-r2           top-r3
+==============================  ===============  ===============  ===============  ===============
+setup slack, worst              +10.9 ps         +10.9 ps         +5.1 ps          +2.8 ps
+hold slack, worst               +9.9 ps          +9.9 ps          +3.3 ps          +0.4 ps
+port skew (clk, sign-off)       not recorded     12.2 ps          23.6 ps          20.9 ps
+mean clk arrival at SS          not recorded     259 ps           833 ps           724 ps
+IR drop VDD                     0.391%           0.391%           1.435%           1.435%
+power                           134.3 mW         134.3 mW         1,077.2 mW       1,078.8 mW
+synthesized cells               33,372           33,372           6,903            7,004
+placed cells                    41,867           41,867           not recorded     12,030
+mutants (all, control)          28/30, 19/20     28/30, 19/20     28/30, 19/20     29/30, 19/20
+flat setup, flat hold           \-               \-               +5.1, +3.3 ps    +2.8, +0.4 ps
+==============================  ===============  ===============  ===============  ===============
+
+The flat figures of the top columns are flat-r4 and flat-r5. In both the
+binding paths are the top's own port paths, which the top's sign-off reports
+with the same slack, and flat timing adds no worse path across the core
+boundary. The cost of the top's new clock trunk and reset is the 2.3 ps of
+setup and 2.9 ps of hold that the port paths lost. In exchange its insertion
+fell by 109 ps, its result no longer depends on a lucky rebuild
+(``runs/top_clock_tree.rst``), and every register-to-register path of the top
+has at least +24 ps of setup at SS and +6.7 ps of hold at FF.
+
+Flat timing after the closing run
+---------------------------------
+
+Run flat-r6 is flat timing of the same layouts and the same sign-off
+parasitics with the scripts of commit a818e74, which add the scan and reset
+wires and each port net's delay to the tables. It met in both modes at SS and
+FF with the figures of flat-r5 (+2.8 ps setup at func SS, +0.4 ps hold at func
+FF, and the same slack on every segment), and the bus plan's tables come from
+it. The hand-off views of these layouts are recorded in ``runs/handoff.rst``
+and the release runs in ``runs/release.rst``.
+
+What failed or went unchecked
+-----------------------------
+
+Nothing failed. The following stand:
+
+* The top's margins (+2.8 ps setup at SS, +0.4 ps hold at FF) are below the
+  aim of about 10 ps that the core keeps. Both sit on the ingress port paths
+  into ``u_station0``, whose window is set by the 270 ps of input delay and the
+  derates on about 700 ps of clock insertion. ``runs/top_clock_tree.rst``,
+  section What still binds, gives the cause and the two changes that would
+  move it, neither of which was tried.
+* The memories have typical views only, so every path through a memory, the
+  power and the IR drop are estimates.
+* ASAP7's extraction rules hold one RC corner, so SS and FF read the same wire
+  parasitics at sign-off and in flat timing. Flat timing does not run TT.
+* The sign-off command's mutant draws leave 2 and 1 survivors in the core and
+  1 and 1 in the top, each answered by reasoning from the RTL in
+  ``runs/mutants.rst`` and not proved or caught.
+* The figures and own checks were seen to fail on damaged input on earlier
+  layouts (``runs/own_checks.rst``), not again on these.
