@@ -11,18 +11,114 @@ parasitics of the corner. The check then reads every view of a level back,
 once for each mode, and compares the top's south-edge ports with flat timing.
 *Kasai-NC integration notes*, section Hand-off views, gives what it judges.
 
-The run used copies of the layouts of flat-r4 (the core's routed layout and
-views, and the top's routed layout from before its current RTL change), the
-SPEFs of sign-off's ``--only slack`` runs of flat-r4, and a flat session of
-``func`` at SS with the committed scripts for the port figures::
+Closing run's layouts
+---------------------
+
+The hand-off views of the final design come from the layouts and sign-off runs
+of the closing run (core-r4 and top-r3, ``runs/closing.rst``) and the flat
+timing of flat-r6.
+
+The first pass, with the scripts of commit 074f09b in the closing run's
+clone, built every view, and the core passed. The top failed on one port::
+
+    hand-off neuron_core: every view read back, ports and arcs complete
+    hand-off kasai_nc: egress_valid: the view's output is 1003.2 ps, flat timing's 1017.2 ps
+    hand-off kasai_nc: failed
+
+A timing session of the top alone at SS, with the constraints of ``func``,
+shows where the 14.0 ps come from. The constraints' driver at ``clk`` takes
+12.1 ps, which the view leaves to the integrator, as for every output. The
+path then ends in a hold buffer whose net to the pin adds 4.8 ps
+(``hold7322/Y`` to ``egress_valid``). The other outputs' nets add 0.6 to 7.4
+ps, and their differences stayed within the tolerance. A Liberty view drives its output as a lumped load, here the net's
+5.03 fF as the pin's capacitance, so that net's resistive delay is in no view.
+Flat timing now writes each port net's delay in its port table, and the check
+takes it off an output's flat figure before applying the 12 ps tolerance. The
+integration notes state that the views leave it out, at most 7.4 ps here.
+
+The same pass showed that nothing in the check would see a fast view written
+with the slow corner's delays, the fault that a session with several corners
+loaded makes. The check now wants every clock-to-output table to fall from SS
+to TT to FF at its smallest slew and load, and a third damaged copy
+(``corner``: the SS view written as the FF view) must fail it.
+
+The second pass used the scripts of commit a818e74 from the main checkout,
+pointed at the closing run's build::
+
+    make handoff HANDOFF_BUILD=... HANDOFF_CORE_RESULTS=... HANDOFF_CORE_VIEWS=... HANDOFF_TOP_RESULTS=... \
+        HANDOFF_CORE_SIGNOFF=... HANDOFF_TOP_SIGNOFF=... HANDOFF_FLAT=<flat-r6>
+    make handoff-damaged HANDOFF_BUILD=... HANDOFF_FLAT=<flat-r6>
+
+Both levels pass::
+
+    hand-off neuron_core: every view read back, ports and arcs complete
+    hand-off kasai_nc: every view read back, ports and arcs complete
+
+=========================  ==========  ================================  ======================
+Ports                      Rows        view - (flat - wire), ps          wire, ps
+=========================  ==========  ================================  ======================
+inputs, setup              66          -1.9 to +6.9                      not taken off
+outputs, clock-to-output   66          -9.2 to -2.9                      0.6 to 7.4
+=========================  ==========  ================================  ======================
+
+Some rows, in ps::
+
+    port               kind     view ps  flat ps  wire ps  diff ps  flat endpoint
+    egress_data[0]     output     939.2    949.4      3.1     -7.1  u_station0.u_merge.main_data[0]$_SDFFE_PP0P_/QN
+    egress_valid       output    1003.2   1017.2      4.8     -9.2  u_rst_sync/stage4_q$_DFF_P_/QN
+    ingress_ready      output    1013.3   1023.5      3.4     -6.8  u_station0.u_fork.u_buffer.skid_valid$_SDFF_PP0_/QN
+    egress_ready       setup     -383.3   -383.7      0.0      0.4  u_station0.u_merge.main_data[35]$_SDFFE_PP0P_/D
+    ingress_data[53]   setup     -387.6   -389.0      0.0      1.4  u_station0.u_fork.u_buffer.skid_data[67]$_SDFF_PP0_/D
+
+The read-back sessions time each mode with all three corners loaded. Slack in
+ps; the core's figures rest on the memories' typical view, so they are
+estimates.
+
+======  ======  ==================  ==================
+Mode    Corner  core setup / hold   top setup / hold
+======  ======  ==================  ==================
+func    SS      11.9 / 21.6         2.6 / 21.7
+func    TT      83.0 / 14.2         113.0 / 11.9
+func    FF      118.4 / 9.9         169.1 / -0.3
+shift   SS      127.3 / 27.1        1674.0 / 23.0
+shift   TT      297.7 / 15.9        1781.1 / 12.6
+shift   FF      389.5 / 10.5        1837.2 / 7.7
+======  ======  ==================  ==================
+
+The top's hold at FF reads -0.3 ps here against +0.4 ps at sign-off, which
+loads one corner a session, and its setup at SS 2.6 against 2.8 ps. The check
+judges only that every corner has a finite slack, so it passes. The cause of
+the 0.7 ps was not traced. A session with all corners loaded is what the
+check reads back, not a sign-off figure.
+
+``make handoff-damaged`` failed the check on all three damaged copies of the
+top's views and so passed. The first two are as in the first run below. The
+third printed 372 lines of this kind, one for each clock-to-output table::
+
+    kasai_nc_FF.lib: the SS view's delays under the FF view's name
+    damaged view: corner
+    hand-off kasai_nc: kasai_nc_FF.lib: early cell_fall of egress_data[0] from clk not below TT and SS (840.0, 668.8, 840.0)
+    ...
+    hand-off kasai_nc: kasai_nc_FF.lib: late cell_rise of scan_out[9] from ring_clk not below TT and SS (2009.4, 1504.2, 2009.4)
+    hand-off kasai_nc: failed
+    check exit status 1
+
+First run, on the layouts of flat-r4
+------------------------------------
+
+The first run of ``make handoff`` used copies of the layouts of flat-r4 (the
+core's routed layout and views, and the top's routed layout from before the
+RTL freeze), the SPEFs of sign-off's ``--only slack`` runs of flat-r4, and a
+flat session of ``func`` at SS with the scripts of the time for the port
+figures::
 
     make flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_JOBS=1 FLAT_THREADS=2 \
         FLAT_BUILD=build/flat_ports FLAT_CORE_SIGNOFF=... FLAT_TOP_SIGNOFF=...
     make handoff HANDOFF_FLAT=build/flat_ports HANDOFF_CORE_SIGNOFF=... HANDOFF_TOP_SIGNOFF=...
     make handoff-damaged HANDOFF_FLAT=build/flat_ports
 
-Results
--------
+Its results
+~~~~~~~~~~~
 
 Both levels pass::
 
@@ -64,8 +160,8 @@ top +5.1 and +3.3 ps. The core's setup reads 1 ps better here than in the same
 session with SS alone (10.9 ps), and the top's hold 0.1 ps better. The cause
 was not traced.
 
-South-edge ports
-----------------
+South-edge ports in the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``build/handoff/south_ports.txt`` holds all 132 rows. No row passes a memory.
 
@@ -99,8 +195,8 @@ late cell derate is applied to it; flat timing gives 1183.8 ps. The setup of
 late cell derate of the ``func`` constraints to the view's clock-to-output, and
 the integration notes tell the integrator to do the same.
 
-Damaged views
--------------
+Damaged views in the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-damaged`` copies the top's views twice, takes the first setup
 arc of ``ingress_data[5]`` out of one copy of ``kasai_nc_SS.lib`` and the whole
@@ -141,7 +237,8 @@ Faults met on the way
 Not checked
 -----------
 
-* Hold arcs, and the TT and FF views, against flat timing.
+* Hold arcs, and the TT and FF views, against flat timing. The TT and FF
+  views are checked only for the order of their clock-to-output tables.
 * The core's views against flat timing of the core's ports.
 * The ``shift`` mode's timing through the views, which are written in
   functional timing only.
