@@ -97,7 +97,7 @@ part of sign-off's bench and gate-level simulation checks at its level.
        macros on the spine side: 49 tracks over capacity, 109% at the worst
        spot, after placement. The routed core leaves no edge short of
        tracks.
-     - the routed core (run core-r3), whose global route leaves 488 gcell
+     - the routed core (runs core-r3 and core-r4), whose global route leaves 488 gcell
        edges over the derated capacity but none short of tracks, and
        sign-off's routing check (0 violations)
    * - R8
@@ -107,9 +107,9 @@ part of sign-off's bench and gate-level simulation checks at its level.
      - TS forms the prefix sums and their total a stage ahead, the multiply
        ends MU0 in carry-save form, and the fetch stall comes from
        registered queue counts.
-     - sign-off's slack check on the routed core (run core-r3, +10.9 ps
-       of setup at SS), and the SLVT share of ``make figures-core``
-       (7.8%, at most 32%)
+     - sign-off's slack check on the routed core (run core-r4, +10.9 ps
+       of setup at SS), and the SLVT share of the routed core in the
+       closing run's figures (8.8%, at most 32%)
    * - R9
      - Macro power alone is 236 mW over the strip. The kit's measured drop,
        scaled to this density, used almost all of a 2.0% share at the top
@@ -117,9 +117,8 @@ part of sign-off's bench and gate-level simulation checks at its level.
      - serious
      - The split is 2.25% at the top and 0.75% in a core, and each bump,
        50 um apart for each rail, is fed as its pad area on the M9 straps.
-     - sign-off's IR check at both levels (core-r3 0.391% and 0.371%, top
-       1.435% and 1.419% in run kasai_nc.pir3 on the layouts of commit
-       421234d, ``runs/top_ir.rst``). Not run on the layout of run t9.
+     - sign-off's IR check at both levels in the closing run (core-r4
+       0.391% and 0.371%, top-r3 1.435% and 1.419%, ``runs/closing.rst``)
    * - R10
      - A 100 x 220 um core is 62% full at the cell estimate, not 60%.
      - minor
@@ -235,7 +234,7 @@ part of sign-off's bench and gate-level simulation checks at its level.
        262.98 um from the first synthesis and 100 x 263.25 um from the
        synthesis at RTL freeze. The top flow runs on the routed core's
        views.
-     - run t9 (commit a9f42aa), the top on the routed core's views at
+     - run top-r3 (the closing run, commit 074f09b), the top on the routed core's views at
        230.904 x 1108.35 um, within sign-off's goal of 256,500 um2
        (255,922 um2), and the top layout check of ``make check``
        (channels at most 12 um, 11.07 um here)

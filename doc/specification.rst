@@ -552,7 +552,7 @@ register picked on the placement's estimates lay 27 ps before the routed mean,
 so the repairs saw the port paths 27 ps better in setup than sign-off did. The
 flow therefore routes twice. The register is picked on the first, unrepaired
 routes, and the second run, whose routes are the same, repairs against it.
-On run t9 (commit a9f42aa) the mean clock arrival at the top's registers is
+On run top-r3 (the closing run, commit 074f09b) the mean clock arrival at the top's registers is
 724 ps at SS, 582 ps at TT and 503 ps at FF, and port skew is at most 20.9 ps
 against a limit of 34 ps. The run record is ``runs/top_clock_tree.rst``.
 
@@ -560,7 +560,7 @@ Wide register groups whose load follows a stage valid sit behind clock gates
 (``ICGx1_ASAP7_75t_R``, behind a wrapper). The gate takes ``scan_en`` on its
 test enable, and the wrapper ORs the synchronized reset into the enable so that
 registers behind a gate see the reset edges even when their enable is low or
-unknown. The routed core has 50 clock gates, and the routed top of run t9
+unknown. The routed core has 50 clock gates, and the routed top of run top-r3
 has 23.
 
 Inside each core the ring domain hands an access to the core domain by the
@@ -708,8 +708,8 @@ the grid rounds up. The channels between the pairs carry no planned signal
 route, and they stay inside the specification's limit of 12 um. The plan's
 230 um core gave 970 um.
 
-The final layouts give the figures below (run t9, commit a9f42aa, and the
-routed core of run core-r3).
+The final layouts give the figures below (run top-r3 of the closing run, commit 074f09b, and the
+routed core of run core-r4).
 
 =============================  ==============================================
 Figure                         Value
@@ -739,7 +739,7 @@ the taps of ``u_station0`` to pair 0, four buses of 66 wires, and holds about
 segments use well under half of them, and the lowest must spread over the
 cores' spine-side edges, which the cores leave free above M5. The width also
 holds the stations and the repeaters, and is checked by the top's global
-route. On run t9 global routing left 578 gcell edges over their adjusted
+route. On run top-r3 global routing left 578 gcell edges over their adjusted
 capacity by 579 tracks, every one of them with free tracks, and the router
 ended with no violations.
 
@@ -753,7 +753,7 @@ placer puts each station's registers in the lower part of its region, 24 to
 above its south edge and its event output pins 29 to 56 um above it, on the
 spine-side edge, so both cores of a pair have them at the same height.
 
-The placed lengths below are from run t9 (commit a9f42aa). A station hop is
+The placed lengths below are from run top-r3 (the closing run, commit 074f09b). A station hop is
 the Manhattan distance between the centroids of the two stations' registers.
 A hop to a pair's pins runs from the centroid of the fork's registers to the
 middle of the event input pins, or from the merge's registers to the middle of
@@ -766,7 +766,7 @@ between the middles of the cores' ring pins and the ring head's registers.
 
    * - Hop
      - Planned
-     - Placed, run t9
+     - Placed, run top-r3
    * - ports to ``u_station0``
      - within the band
      - within the band
@@ -853,7 +853,7 @@ RVT cells                  68.6%
 =========================  ============
 
 These results come before clock tree synthesis and routing. The routed core
-(run core-r3) meets with +10.9 ps of setup at SS and +9.9 ps of hold at FF at
+(run core-r4 of the closing run) meets with +10.9 ps of setup at SS and +9.9 ps of hold at FF at
 sign-off, and the macros' timing still rests on their typical-only views, so
 the paths through them remain estimates.
 
@@ -969,13 +969,13 @@ count of placed cells.
      - 33,372
      - 41,867
      - 9,253
-     - core-r3
+     - core-r4
    * - ``kasai_nc``, the top's own cells
      - 28,000
      - 7,004
      - 12,030
      - 1,689
-     - t9 (commit a9f42aa)
+     - top-r3 (commit 074f09b)
    * - cluster, eight cores and the top
      - about 300,000
      - 273,980
