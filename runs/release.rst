@@ -1,0 +1,41 @@
+Release runs
+============
+
+After the closing run (``runs/closing.rst``), the sign-off command ran once
+more at each level with ``--release``, which applies the release bars and
+fails on any open item. Both runs used the closing run's clone of commit
+074f09b and its build: the same layouts, the ``runs/signoff.csv`` that the
+closing run had just written, and an empty ``signoff/pending``. Each run had a
+folder of its own (``--out build/signoff/NAME.release``), so the closing run's
+folders, whose parasitics flat timing and the hand-off views read, were kept.
+The core ran first with ``-j 4`` and the top after it with ``-j 6``, one whole
+run at a time.
+
+::
+
+    signoff run signoff/neuron_core.toml -j 4 --release --out build/signoff/neuron_core.release
+    signoff run signoff/kasai_nc.toml -j 6 --release --out build/signoff/kasai_nc.release
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS neuron_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kasai_nc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``report.json`` of each run says ``"release": true``. Against the closing
+run's whole runs, ``record`` now passes at each level (20 figures at the core,
+17 at the top, each within 2% of ``runs/signoff.csv``, a slack within
+2% of the period), and every other check gives the same figures: the core's
+setup +10.9 ps and hold +9.9 ps, the top's setup +2.8 ps, hold +0.4 ps, port skew 20.9 ps, IR drop 1.435% and power 1,078.8 mW.
+
+The core's run took 31 minutes, beside the closing run's flat timing and the
+hand-off views on the same machine. The top's took 66 minutes (its last check ended at 3,970 s), beside a run of ``.ci/run`` on a clean clone of commit a131b27, and its ``levels`` check passed.
+
+Not applicable at both levels, with the command's reasons: ``rebuilt`` (no
+``[[rebuilt]]`` view is listed, since no view is committed), ``frozen`` (the
+configuration freezes nothing, as there is no ECO), ``antenna`` (the kit has no
+antenna rules) and ``faults`` (no ``[[fault]]`` is listed). At the core
+``levels`` is not applicable too, because no macro of the core is a hardened
+block.
