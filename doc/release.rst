@@ -1,0 +1,87 @@
+Kasai-NC release 1.0
+====================
+
+Release 1.0 is the commit that brought in this note. It holds the full-size cluster, eight
+``neuron_core`` partitions with 15 SRAM macros each and the ``kasai_nc`` top
+with the event spine and the register ring, from RTL to GDS at both levels.
+Chip integration takes the views below, built from the checkout by ``make``.
+
+Views
+-----
+
+``make flow`` builds both levels to GDS, ``make signoff`` runs the sign-off of
+both levels, and ``make handoff`` then gathers and checks these views in
+``build/handoff`` (*Kasai-NC integration notes*, section Hand-off views).
+None of them is kept in the repository.
+
+==============================  ==========================================  ==========================================
+View                            ``neuron_core``                             ``kasai_nc``
+==============================  ==========================================  ==========================================
+GDS                             ``neuron_core.gds``                         ``kasai_nc.gds``, with the eight cores
+LEF abstract                    ``neuron_core.lef``                         ``kasai_nc.lef``
+Liberty at SS, TT and FF        ``neuron_core_SS.lib`` and so on, one       ``kasai_nc_SS.lib`` and so on, one
+                                session a corner                            session a corner
+netlist                         ``neuron_core.v``                           ``kasai_nc.v``
+SPEF at SS, TT and FF           sign-off's parasitics                       sign-off's parasitics
+SDC                             ``neuron_core_func.sdc``,                   ``kasai_nc_func.sdc``,
+                                ``neuron_core_shift.sdc``                   ``kasai_nc_shift.sdc``
+==============================  ==========================================  ==========================================
+
+Runs behind the figures
+-----------------------
+
+The figures of this release come from the closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 074f09b on
+2026-12-24. It gave SIGNOFF PASS at both levels (runs core-r4 and top-r3) and
+passed every item of the project's own sign-off: flat timing across both
+levels in both modes at SS and FF (flat-r5), the figures that the command does
+not measure, the layout checks, the four-state reset runs and scan shift of
+both levels, and both latency bounds on the flat routed netlist
+(``runs/closing.rst``). The sign-off command then ran once more at each level
+with ``--release`` on the same build, and both runs passed
+(``runs/release.rst``).
+
+The bus plan's tables come from flat-r6, and the hand-off check from the
+views of the same layouts (``runs/handoff.rst``), both with the scripts of
+commit a818e74. Between 074f09b and this release only documents, run
+records, ``runs/signoff.csv`` (the closing run's record) and the project's own
+flat-timing and hand-off scripts changed. The RTL, benches, constraints,
+layout scripts and sign-off configuration are those of 074f09b.
+
+=====================================  ==================  ==================
+Figure                                 ``neuron_core``     ``kasai_nc``
+=====================================  ==================  ==================
+setup slack at SS, worst mode          +10.9 ps            +2.8 ps
+hold slack, worst corner               +9.9 ps             +0.4 ps
+skew at the port registers (clk)       12.2 ps             20.9 ps
+static IR drop, VDD / VSS              0.391% / 0.371%     1.435% / 1.419%
+power at the workload (estimate)       134.3 mW            1,078.8 mW
+synthesized / placed cells             33,372 / 41,867     7,004 / 12,030
+outline                                100 x 263.25 um     230.904 x 1108.35 um
+=====================================  ==================  ==================
+
+The top's power and cell counts are for the top alone. Its power includes the
+eight cores as macros, so 1,078.8 mW is the cluster's.
+
+Open and unchecked
+------------------
+
+* The top's margins, +2.8 ps of setup at SS and +0.4 ps of hold at FF, are
+  below the aim of about 10 ps that the core keeps. Both sit on the ingress
+  port paths into ``u_station0``. A port register ahead of the slot logic or
+  hold buffers on the short branches only would move them, and neither was
+  tried (``runs/top_clock_tree.rst``).
+* The SRAMs are the kit's fakeram views with a typical timing view only.
+  Every path through a memory, the power and the IR drop are estimates.
+* ASAP7's extraction rules hold one RC corner, so SS and FF read the same
+  wire parasitics. Flat timing does not run TT.
+* The hand-off views drive each output as a lumped load and leave out the
+  port net's resistive delay, 0.6 to 7.4 ps at SS. Their hold arcs and their
+  TT and FF figures were not compared with flat timing.
+* The 270 ps outside the event ports and the bump plan are assumptions about
+  the chip, which has not been timed or analysed with the cluster in it.
+* Five mutants of the sign-off command's draws survive the benches (two and
+  one in the core's draws, one and one in the top's). Each is answered by
+  reasoning from the RTL in ``runs/mutants.rst``, none is proved equivalent.
+* The own checks were seen to fail on damaged inputs on earlier layouts of the
+  same scripts (``runs/own_checks.rst``), the hand-off check on these.

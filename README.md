@@ -5,75 +5,88 @@ ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C). Eight hardened `neuron_core`
 partitions, each with 1,024 sigma-delta neurons and 15 SRAM macros, stand in
 four mirrored pairs around an event spine in the top level, `kasai_nc`. Spikes
 enter on the south edge, climb the spine through one station per pair and are
-delivered by core mask; each core applies its synapse rows to its neurons'
+delivered by core mask. Each core applies its synapse rows to its neurons'
 pre-activations and, at the end of a timestep, sends the changes of their
 outputs back down the spine. A byte-wide register ring at 100 MHz loads the
 memories and thresholds.
 
-<img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="420"> <img src="runs/pictures/core_routed.png" alt="neuron_core routed" height="420">
+<img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="360">
 
-Both levels routed to GDS (runs core-r3 and top-r2 of [runs/runs.csv](runs/runs.csv)).
-
-**Signed off: SIGNOFF PASS at both levels** (`neuron_core` and `kasai_nc`, recorded whole runs of the layouts of commit 421234d; [runs/signoff_whole.rst](runs/signoff_whole.rst)).
+**Signed off: SIGNOFF PASS at both levels** in one clean-checkout `make signoff`
+of commit 074f09b, with every own check passing ([runs/closing.rst](runs/closing.rst)).
+**Release 1.0** is the commit that brought in its release note ([doc/release.rst](doc/release.rst)), and
+`signoff run --release` passed at both levels on the closing run's build
+([runs/release.rst](runs/release.rst)).
 
 ## Targets and results
 
-Figures are from commit 421234d, the layouts of the recorded whole sign-off
-runs (the core's layout has not changed since commit 203f231), unless the row
-says otherwise. Slack is sign-off's, from the routed layout with extracted
-parasitics, worst of the `func` and `shift` modes at SS, TT and FF.
+Every figure below is from the closing run: `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 074f09b into an empty build folder
+([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r4
+and top-r3 and its flat timing is flat-r5 ([runs/runs.csv](runs/runs.csv)).
+Slack is the sign-off command's, from the routed layout with extracted
+parasitics and 5% OCV, worst of the `func` and `shift` modes at SS, TT and FF.
+Figures that rest on the SRAMs' typical-only views (every path through a
+macro, power and IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 680 ps | core setup +10.9 ps, top +5.1 ps | core-r3, top-r2 (sign-off slack) |
-| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +3.3 ps | core-r3, top-r2 (sign-off slack) |
-| flat timing across both levels | >= 0 | setup +5.1 ps (func SS), hold +3.3 ps (FF) | flat-r4 on sign-off's parasitics ([doc/bus_plan.rst](doc/bus_plan.rst)) |
-| ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
-| egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and `make flat-latency` (flat routed netlist) |
-| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run |
-| updates a cycle, random burst | 5 | 6.00 | core bench, workload run |
-| SLVT share of cells | <= 32% | core 7.8%, top 17.7% (placed) | figures-core, figures-top |
-| core utilization at the floorplan | 60% | 60.0% | figures-core |
-| channels between pairs | <= 12 um | 9.18 um | layout check |
-| skew at port registers (top, clk) | 5% of the period (34 ps) | 23.6 ps at SS | top-r2 (sign-off clocks) |
-| static IR drop per rail | 2.25% top, 0.75% core, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS) | core-r3, kasai_nc.pir3 |
-| router DRC violations | 0 | 0 at both levels | core-r3, top-r2 (sign-off routing) |
-| cells, core (estimate 34,000) | planned 68,000 x 1.5 | 33,372 synthesized | core-r3 |
-| cells, top (estimate 28,000) | planned 56,000 x 1.5 | 6,903 synthesized | top-r2 |
-| mutants caught | 26 of 30, 14 of 20 in control | core 28 / 19, top 28 / 19 | whole sign-off runs |
-| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | whole sign-off runs |
-| equivalence of the routed netlists | proved | proved at both levels | CI, `make equivalence` |
-| scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 (final placements) | scan-shift-core, scan-shift-top |
+| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +2.8 ps | core-r4, top-r3 |
+| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +0.4 ps (FF) | core-r4, top-r3 |
+| flat timing across both levels | >= 0 | setup +2.8 ps (func SS), hold +0.4 ps (func FF) | flat-r5 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and flat routed netlist |
+| egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and flat routed netlist |
+| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r4) |
+| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r4) |
+| SLVT share of cells | <= 32% | core 8.8%, top 18.0% (routed) | closing run, figures |
+| core utilization at the floorplan | 60% | 60.0% | closing run, figures |
+| channels between pairs | <= 12 um | 11.07 um | closing run, figures |
+| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 20.9 ps | core-r4, top-r3 (sign-off clocks) |
+| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS), estimates | core-r4, top-r3 |
+| router DRC and LVS | 0 | 0 at both levels | core-r4, top-r3 |
+| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r4 |
+| cells, top (estimate 28,000) | | 7,004 synthesized, 12,030 placed | top-r3 |
+| cells, cluster (about 300,000 as placed) | | 273,980 synthesized, 346,966 placed | core-r4, top-r3 |
+| power at the workload | | core 134.3 mW, cluster 1,078.8 mW, estimates | core-r4, top-r3 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 19 | core-r4, top-r3 |
+| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r4, top-r3 |
+| scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 | closing run |
 
-The IR figures include the macros' own Liberty clock-pin power besides the
-specification's estimates, about four times the estimated macro power; the
-specification's section on static IR drop explains this.
+The top holds only the spine, since the cores are hardened, so it has a
+quarter of the estimated cells ([doc/specification.rst](doc/specification.rst),
+section Cell counts and lanes). Cell counts as placed include the clock trees
+and the repair and hold buffers, and leave out the tap cells. IR drop and power rest on the SRAMs' typical-only views and the
+specification's macro power estimates, with the macros' own Liberty clock-pin
+power on top.
 
 ## Status
 
-Closed: the RTL of both levels at full size with `LANES = 8`, frozen at commit
-946e908 (the specification's section on RTL freeze); both benches pass;
-mutants and coverage pass at both levels; the Murphi models of the
-scatter-add pipeline and the spine pass, and their failing variants fail; both
-levels are synthesized, placed on the designed floorplan, clock-tree built,
-routed without router violations and written to GDS; both levels pass every
-check of their whole sign-off runs (SIGNOFF PASS, [runs/signoff_whole.rst](runs/signoff_whole.rst));
-the routed netlists are proved equal to the RTL; `signoff run --early` passes
-at both levels; flat timing across both levels meets in both modes at SS and
-FF; both latency bounds hold on the flat routed netlist.
+Closed: the RTL of both levels at full size with `LANES = 8`, frozen at
+commit ced5766 (the specification's section on RTL freeze); both benches,
+mutants and coverage at both levels; the Murphi models of the scatter-add
+pipeline and the spine; both levels synthesized, placed on the designed
+floorplan, clock-tree built, routed without router violations and written to
+GDS; SIGNOFF PASS at both levels; the routed netlists proved equal to the RTL;
+flat timing across both levels in both modes at SS and FF; both latency bounds
+on the flat routed netlist; scan shift through every chain and the four-state
+reset runs at both levels; the hand-off views of both levels with their
+read-back check ([runs/handoff.rst](runs/handoff.rst)).
 
 Open:
 
-* The top's margins are thin (+5.1 ps setup, +3.3 ps hold), and its clock
-  tree's result moves by tens of picoseconds with small layout changes, which
-  [runs/top_port_skew.rst](runs/top_port_skew.rst) describes.
-* The four-state simulation (R6) runs in `make signoff`
-  (`make four-state-core`, `make four-state-top`), outside CI.
-
-The top bench measures the latencies from the ports as round trips and splits
-them; `make flat-latency` also counts them at the cores' pins on the flat
-routed netlist, where both methods give 5 and 4 cycles
-([runs/flat_latency.rst](runs/flat_latency.rst)).
+* The top's margins (+2.8 ps setup at SS, +0.4 ps hold at FF) are below the
+  aim of about 10 ps that the core keeps. Both sit on the ingress port paths,
+  whose window the 270 ps input delay and the derates on the clock insertion
+  set; [runs/top_clock_tree.rst](runs/top_clock_tree.rst) gives the cause and
+  the changes that would move it.
+* The SRAMs are the kit's fakeram views with a typical timing view only, so
+  paths through them, power and IR drop are estimates. ASAP7's extraction
+  rules hold one RC corner.
+* Five mutants survive the benches (three in the core's draws, two in the
+  top's), each answered by reasoning in [runs/mutants.rst](runs/mutants.rst),
+  none proved equivalent.
+* The four-state runs, scan shift of the top and flat timing run in
+  `make signoff`, outside CI.
 
 ## Using the repository
 
@@ -103,10 +116,10 @@ latency counts on the flat routed netlist. Other targets:
 | `make check` | floorplan and scan targets on the placed layouts |
 | `make early` | `signoff run --early` on each level's placed DEF |
 | `make pictures` | the layout pictures in runs/pictures |
-| `make flat-timing` | flat timing of both levels in both modes at SS and FF, on the parasitics of each level's sign-off run (`make signoff` first) |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF, on the parasitics of each level's sign-off run (`make signoff` first), with the tables of the bus plan (`python3 doc/bus_plan_tables.py build/flat doc/bus_plan.rst --run NAME`) |
 | `make flat-latency` | latency counts of the top bench on the flat routed netlist |
 | `make handoff` | hand-off views of both levels in `build/handoff`, read back and checked ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff-damaged` | the hand-off check on damaged copies of the top's views, which it must fail |
+| `make handoff-damaged` | the hand-off check on three damaged copies of the top's views (an arc, a port, the slow view as the fast one), which it must fail |
 | `make bump-sources` | the bump feed points of the top's IR analysis |
 | `make model` | the Murphi models of the scatter-add pipeline and the spine (outside CI) |
 
@@ -118,13 +131,14 @@ redone when the content of its inputs changes.
     make signoff SIGNOFF_FLAGS=--record
 
 builds both levels to GDS, then runs two lanes side by side. One runs the
-whole `signoff run` of the core (`-j 4`, about 30 minutes) and of the top
-(`-j 6`, about 66 minutes), then `flat-timing` and `figures-routed`. The
+whole `signoff run` of the core (`-j 4`, 28 minutes in the closing run) and
+of the top (`-j 6`, 53 minutes), then `flat-timing` and `figures-routed`. The
 other runs the project's own checks: the layout checks, the four-state runs,
-scan shift of the core and of the top, and `flat-latency`. The first lane
-sets the length, about 96 minutes for the whole runs and then the flat timing
-and figures, on about 15 cores.
-`SIGNOFF_FLAGS` goes to both whole runs (`--record`, `--release`).
+scan shift of the core and of the top, and `flat-latency`. The closing run
+took 104 minutes on 15 cores. `SIGNOFF_FLAGS` goes to both whole runs
+(`--record`). The command refuses `--record` and `--release` together, so the
+release runs are whole runs of their own, one level at a time
+([runs/release.rst](runs/release.rst)).
 
 Each item ends with one PASS or FAIL line and a short figure, kept in
 `build/signoff_summary.txt`, with each item's log in `build/signoff_all`. An
