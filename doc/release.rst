@@ -1,7 +1,7 @@
 Kasai-NC release 1.0
 ====================
 
-Release 1.0 is the commit that brought in this note. It holds the full-size cluster, eight
+Release 1.0 is commit 663d824. It holds the full-size cluster, eight
 ``neuron_core`` partitions with 15 SRAM macros each and the ``kasai_nc`` top
 with the event spine and the register ring, from RTL to GDS at both levels.
 Chip integration takes the views below, built from the checkout by ``make``.

@@ -22,7 +22,7 @@ packets, registers, resets and the integration contract) is given in
 *Kasai-NC interface*. This document explains how the design does it and
 derives its main sizes and margins.
 
-It describes release 1.0, the commit that brought in its release note, whose design files are those
+It describes release 1.0, commit 663d824, whose design files are those
 of commit 074f09b, signed off in the closing run (*Kasai-NC release 1.0*).
 
 Neuron core

@@ -14,7 +14,7 @@ memories and thresholds.
 
 **Signed off: SIGNOFF PASS at both levels** in one clean-checkout `make signoff`
 of commit 074f09b, with every own check passing ([runs/closing.rst](runs/closing.rst)).
-**Release 1.0** is the commit that brought in its release note ([doc/release.rst](doc/release.rst)), and
+**Release 1.0** is commit 663d824 ([doc/release.rst](doc/release.rst)), and
 `signoff run --release` passed at both levels on the closing run's build
 ([runs/release.rst](runs/release.rst)).
 
