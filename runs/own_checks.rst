@@ -113,3 +113,18 @@ whole::
     PASS  four-state kasai_nc    reset_min BENCH PASS, 2 s
     PASS  layout neuron_core     15 checks ok
     SIGN-OFF PARTIAL (no sign-off): 3 of 4 items pass, 0 min (logs in build/signoff_all)
+
+Flat timing's scan and reset wires
+----------------------------------
+
+Flat timing fails a run in which a wire side that the mode's constraints time
+has no path. Its first trial, on the closing run's layouts without
+parasitics, listed the synchronized reset into ``u_station0`` as timed in
+``shift`` mode too, where ``test_mode`` makes the synchronizer's output
+multiplexer pass the raw reset, and the run stopped::
+
+    Error: flat_timing_test_tmp.tcl, 528 segments without a path or without top nets: u_rst_sync to u_station0 (setup), u_rst_sync to u_station0 (hold), u_rst_sync to u_station0 (nets)
+
+That wire is now untimed in ``shift`` by the script's own list, and the same
+trial then wrote every section. The hand-off check's corner order is seen to
+fail in ``runs/handoff.rst``.
