@@ -55,9 +55,9 @@ macro, power and IR drop) are estimates.
 The top holds only the spine, since the cores are hardened, so it has a
 quarter of the estimated cells ([doc/specification.rst](doc/specification.rst),
 section Cell counts and lanes). Cell counts as placed include the clock trees
-and the repair and hold buffers, and leave out the tap cells. IR drop and power rest on the SRAMs' typical-only views and the
-specification's macro power estimates, with the macros' own Liberty clock-pin
-power on top.
+and the repair and hold buffers, and leave out the tap cells. IR drop and
+power rest on the SRAMs' typical-only views and the specification's macro
+power estimates, with the macros' own Liberty clock-pin power on top.
 
 ## Status
 
