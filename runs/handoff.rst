@@ -87,9 +87,17 @@ shift   FF      389.5 / 10.5        1837.2 / 7.7
 
 The top's hold at FF reads -0.3 ps here against +0.4 ps at sign-off, which
 loads one corner a session, and its setup at SS 2.6 against 2.8 ps. The check
-judges only that every corner has a finite slack, so it passes. The cause of
-the 0.7 ps was not traced. A session with all corners loaded is what the
-check reads back, not a sign-off figure.
+judges only that every corner has a finite slack, so it passes. The
+difference comes from the port reference. The SDC takes the input and output
+delays from the clock arrival at one register, the one nearest the mean
+arrival. With three corners loaded, one register serves all three, and its
+clock arrives 0.8 ps earlier at FF (470.0 against 470.8 ps on the launch side
+of the worst hold path, ``ingress_data[63]`` to
+``u_station0.u_fork.u_buffer.head_data[50]``) and 0.2 ps later at SS (771.1
+against 770.9 ps) than the register that sign-off picks with each corner
+alone. A session with all corners loaded is what the check reads back, not a
+sign-off figure. A user of the views should time the top one corner a
+session, as sign-off does.
 
 ``make handoff-damaged`` failed the check on all three damaged copies of the
 top's views and so passed. The first two are as in the first run below. The
