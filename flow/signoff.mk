@@ -6,7 +6,7 @@ SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
 SIGNOFF_ONLY ?=
 
-.PHONY: signoff signoff-core signoff-top figures-routed figures-tight figures-wide-channel check-core-flipped check-top-pin-north
+.PHONY: signoff signoff-core signoff-top figures-routed port-window figures-tight figures-wide-channel check-core-flipped check-top-pin-north
 
 # Both levels to GDS, then the whole runs beside the project's own checks; one line an item
 signoff:
@@ -28,6 +28,20 @@ FIGURES = python3 $(CORE_FLOW_DIR)/signoff_figures.py --core-results $(CORE_RESU
 
 figures-routed:
 	$(FIGURES) --out $(FIGURES_BUILD)/routed
+
+# Hold buffers on the top's event-port paths, from the layout and parasitics of its sign-off run
+PORT_WINDOW_SIGNOFF ?= build/signoff/kasai_nc
+PORT_WINDOW_BUILD ?= build/port_window
+
+port-window:
+	mkdir -p $(PORT_WINDOW_BUILD)
+	for corner in SS FF; do \
+	    WINDOW_CORNER=$$corner WINDOW_OUT=$(abspath $(PORT_WINDOW_BUILD))/$$corner.json WINDOW_CORE_VIEWS=$(CORE_ROUTED_VIEWS) \
+	    WINDOW_ODB=$(PORT_WINDOW_SIGNOFF)/layout/final.odb WINDOW_SPEF=$(PORT_WINDOW_SIGNOFF)/parasitics/$$corner.spef \
+	    WINDOW_SDC=constraints/kasai_nc_func.sdc openroad -no_splash -exit flow/port_window.tcl \
+	    > $(PORT_WINDOW_BUILD)/$$corner.log 2>&1 || exit 1; \
+	done
+	python3 flow/port_window.py $(PORT_WINDOW_BUILD)/SS.json $(PORT_WINDOW_BUILD)/FF.json 12 | tee $(PORT_WINDOW_BUILD)/window.txt
 
 # Own checks on damaged inputs, each of which must fail with its message
 DAMAGED_BUILD ?= build/damaged

@@ -135,3 +135,55 @@ thread count, so a clean rebuild gives the same layout. What would move the
 result is a port register ahead of the slot logic (one more cycle of ingress
 latency, 6 against a bound of 6) or hold buffers on the short branches only.
 Neither was tried.
+
+Hold buffers on the port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To put a figure on these two changes, ``make port-window`` timed every
+register endpoint of the event inputs (``ingress_valid``, ``ingress_data``,
+``egress_ready``) on the closing run's top layout (top-r3, commit 074f09b),
+with that run's parasitics and the functional constraints, setup at SS and
+hold at FF in a session each::
+
+    make port-window PORT_WINDOW_SIGNOFF=<closing build>/signoff/kasai_nc \
+        CORE_ROUTED_VIEWS=<closing build>/flow/neuron_core/views
+
+    endpoints 218, with hold buffers on the worst setup path 218
+    hold buffers on the worst setup path at SS: 67 to 244 ps
+    SS over FF delay of a shared hold buffer: median 2.45 over 651 buffers
+    least balanced margin: 3.1 ps
+
+The worst setup paths give the same slack as sign-off (+2.8 ps on
+``egress_ready`` to ``u_station0.u_merge.main_data[35]``). Some rows, all in
+``u_station0``, slack and buffer delay in ps:
+
+=================================  ========  =======  =======  =========  ========  ===============================
+Endpoint                           Setup SS  Hold FF  Hold     Off the    Balanced  Worst setup / hold from
+                                                      buffers  hold path
+=================================  ========  =======  =======  =========  ========  ===============================
+``u_merge.main_data[35]``          2.8       14.7     108      28         11.3      ``egress_ready`` / same
+``u_fork.u_buffer.skid_data[45]``  3.5       11.8     170      0          9.4       ``ingress_data[63]`` / same
+``u_fork.u_buffer.head_data[68]``  3.7       4.0      177      74         3.9       ``ingress_data[21]`` / ``[23]``
+``u_fork.u_buffer.skid_valid``     5.1       2.5      134      134        3.2       ``ingress_data[46]`` / ``[23]``
+``u_fork.u_buffer.skid_data[70]``  5.9       11.6     123      123        9.9       ``ingress_data[45]`` / ``[63]``
+``u_fork.u_buffer.head_valid``     8.5       0.9      134      134        3.1       ``ingress_data[46]`` / ``[23]``
+=================================  ========  =======  =======  =========  ========  ===============================
+
+Every one of the 218 worst setup paths passes hold buffers, 67 to 244 ps of
+them at SS. A picosecond of such a buffer at FF costs 2.45 ps at SS, so
+taking buffers out of, or adding them to, the part that an endpoint's worst
+setup and hold paths share can at best bring both slacks to (setup + 2.45 x
+hold) / 3.45, the balanced column. That is 3.1 ps at ``head_valid`` and 3.2 ps
+at ``skid_valid``, so no such trade reaches 10 ps.
+
+The buffers off the hold path are those that the endpoint's worst hold path
+does not pass. At ``head_valid`` and ``skid_valid`` they are 134 ps, mostly the
+two buffers that the repair put on the ``ingress_data[46]`` port net ahead of
+its input buffer (``hold5605`` and ``hold5606``, 94 ps at SS). The worst hold
+paths of these two endpoints come from ``ingress_data[23]`` through the slot
+logic, with no buffer on that port's net. Moved from the port net to the
+branches whose hold needs them, these buffers would give the slot-valid paths
+up to 134 ps of setup, which bounds what the second change can gain at these
+endpoints. The balanced margin after
+such a move was not worked out, since it rests on paths that the move itself
+changes. The figures come from the analysis above, on an unchanged layout.
