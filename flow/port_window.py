@@ -52,17 +52,21 @@ def main():
         hold_slack, hold_start, hold_buffers = hold[end]
         off_path = sum(delay for name, delay in buffers.items() if name not in hold_buffers)
         balanced = (slack + ratio * hold_slack) / (1 + ratio)
-        table.append((slack, hold_slack, sum(buffers.values()), off_path, balanced, end, start, hold_start))
+        moved = (slack + off_path + ratio * hold_slack) / (1 + ratio)
+        table.append((slack, hold_slack, sum(buffers.values()), off_path, balanced, end, start, hold_start, moved))
     table.sort()
+    least = min(table, key=lambda row: row[4])
+    least_moved = min(table, key=lambda row: row[8])
 
     carrying = sum(1 for row in table if row[2] > 0)
     print(f"endpoints {len(table)}, with hold buffers on the worst setup path {carrying}")
     print(f"hold buffers on the worst setup path at SS: {min(r[2] for r in table):.0f} to {max(r[2] for r in table):.0f} ps")
     print(f"SS over FF delay of a shared hold buffer: median {ratio:.2f} over {len(ratios)} buffers")
-    print(f"least balanced margin: {min(r[4] for r in table):.1f} ps")
+    print(f"least balanced margin: {least[4]:.1f} ps at {least[5]}")
+    print(f"least balanced margin with the buffers off the hold path moved: {least_moved[8]:.1f} ps at {least_moved[5]}")
     print()
     print(f"{'endpoint':58} {'setup SS':>8} {'hold FF':>8} {'buffers':>8} {'off hold':>8} {'balanced':>8}  setup from / hold from")
-    for slack, hold_slack, buffers, off_path, balanced, end, start, hold_start in table[:rows]:
+    for slack, hold_slack, buffers, off_path, balanced, end, start, hold_start, _ in table[:rows]:
         print(f"{end:58} {slack:8.1f} {hold_slack:8.1f} {buffers:8.0f} {off_path:8.0f} {balanced:8.1f}  {start} / {hold_start}")
 
 

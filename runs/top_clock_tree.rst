@@ -151,7 +151,8 @@ hold at FF in a session each::
     endpoints 218, with hold buffers on the worst setup path 218
     hold buffers on the worst setup path at SS: 67 to 244 ps
     SS over FF delay of a shared hold buffer: median 2.45 over 651 buffers
-    least balanced margin: 3.1 ps
+    least balanced margin: 3.1 ps at u_station0.u_fork.u_buffer.head_valid$_SDFF_PP0_/D
+    least balanced margin with the buffers off the hold path moved: 5.7 ps at u_station0.u_fork.u_buffer.skid_data[34]$_SDFF_PP0_/D
 
 The worst setup paths give the same slack as sign-off (+2.8 ps on
 ``egress_ready`` to ``u_station0.u_merge.main_data[35]``). Some rows, all in
@@ -184,6 +185,15 @@ paths of these two endpoints come from ``ingress_data[23]`` through the slot
 logic, with no buffer on that port's net. Moved from the port net to the
 branches whose hold needs them, these buffers would give the slot-valid paths
 up to 134 ps of setup, which bounds what the second change can gain at these
-endpoints. The balanced margin after
-such a move was not worked out, since it rests on paths that the move itself
-changes. The figures come from the analysis above, on an unchanged layout.
+endpoints. Taken off every setup path and then traded as above, the buffers
+off the hold path would still leave a balanced margin of only 5.7 ps, at
+``u_fork.u_buffer.skid_data[34]`` (+13.8 ps of setup, +2.3 ps of hold, every
+buffer shared). So hold buffers on the short branches alone do not reach
+10 ps either. A port register ahead of the slot logic would leave each port
+path a port net and an input buffer, about 40 ps at SS and 17 ps at FF on the
+paths above. Setup allows 290 ps of data delay at SS (``egress_ready`` to
+``main_data[35]``) and hold needs 97 ps at FF (``ingress_data[63]`` to
+``head_data[50]``), so such a path would balance at about
+(250 - 2.45 x 80) / 3.45 = 16 ps. These bounds come from the paths of the
+unchanged layout, and any of the changes alters the paths themselves, so
+they are estimates.

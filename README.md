@@ -77,8 +77,11 @@ Open:
 * The top's margins (+2.8 ps setup at SS, +0.4 ps hold at FF) are below the
   aim of about 10 ps that the core keeps. Both sit on the ingress port paths,
   whose window the 270 ps input delay and the derates on the clock insertion
-  set; [runs/top_clock_tree.rst](runs/top_clock_tree.rst) gives the cause and
-  the changes that would move it.
+  set. Every port path carries 67 to 244 ps of hold buffers at SS, and
+  trading them between setup and hold would balance the worst endpoint at
+  3.1 ps, or at 5.7 ps with the buffers moved to the short branches; a port
+  register ahead of the slot logic would balance at about 16 ps (estimates,
+  [runs/top_clock_tree.rst](runs/top_clock_tree.rst)).
 * The SRAMs are the kit's fakeram views with a typical timing view only, so
   paths through them, power and IR drop are estimates. ASAP7's extraction
   rules hold one RC corner.
