@@ -71,6 +71,7 @@
    "+test=drain +ring_ns=2.5",
    "+test=egress +ring_ns=2.5",
    "+test=ring +ring_ns=2.5",
+   "+test=ring_miss +ring_ns=2.1",
    "+test=reset_core +ring_ns=10",
    "+test=reset_ring +ring_ns=5",
    "+test=reset_min +ring_ns=10",

@@ -56,6 +56,7 @@ slots +test=slots +ring_ns=5
 drain +test=drain +ring_ns=2.5
 egress +test=egress +ring_ns=2.5
 ring +test=ring +ring_ns=2.5
+ring_miss +test=ring_miss +ring_ns=2.1
 reset_core +test=reset_core +ring_ns=10
 reset_ring +test=reset_ring +ring_ns=5
 reset_min +test=reset_min +ring_ns=10
