@@ -56,8 +56,8 @@ reason = "the byte index saturates only in a frame of 64 bytes or more, and ever
 
 [[coverage.exclude]]
 module = "ring_node"
-text = ["if (request_live_q && live_q) begin", "end else if (start) begin", "if (launch_q && !core_running) begin", "if (write_blocked) begin", "if (!got_now) begin"]
-reason = "each needs a core answer still missing at the first data byte or when the next packet arrives; at the interface's clocks the core answers within about a dozen clk cycles plus two ring_clk cycles, and these paths are exercised by the ring node's unit bench at three core cycles a ring cycle"
+text = ["if (request_live_q && live_q) begin", "if (launch_q && !core_running) begin"]
+reason = "each needs the core clock domain to enter reset while an access is still open in the ring node, with a request up or a launch waiting behind one; the reset runs reset a core in every byte of a transfer at ring periods of 5 and 10 ns, where an access is open for only a few ring_clk cycles, the ring_miss run keeps accesses open longer but resets nothing, and the ring node's unit bench resets the core in each phase of a read at three core cycles a ring cycle"
 
 [[coverage.exclude]]
 module = "core_control"
