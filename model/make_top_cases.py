@@ -612,9 +612,13 @@ def ring_case():
 # periods of a write's last data byte, while a missed write is still crossing into its core.
 MISS_PERIODS = (200, 120, 860, 100)
 
-MISS_LOCATIONS = [(nc.TARGET_LOOKUP, 37), (nc.TARGET_LOOKUP, 418), (nc.TARGET_SYNAPSE, 77), (nc.TARGET_SYNAPSE, 902),
-                  (nc.TARGET_PRE, 123), (nc.TARGET_PRE, 644), (nc.TARGET_LAST_SENT, 5), (nc.TARGET_LAST_SENT, 98),
-                  (nc.TARGET_REGISTERS, nc.REGISTER_THRESHOLD), (nc.TARGET_REGISTERS, nc.REGISTER_SHIFT)]
+# Every target is tracked at offsets 0 and 1, those of THRESHOLD and SHIFT, and the lookup and
+# synapse memories at 0x16A as well, so that a write that takes its held target or offset from
+# the packet behind it can be made to land on a tracked location: its own target at that
+# packet's offset, or that packet's target at its own offset.
+MISS_LOCATIONS = ([(target, offset) for target in (nc.TARGET_LOOKUP, nc.TARGET_SYNAPSE) for offset in (0, 1, 0x16A)] +
+                  [(target, offset) for target in (nc.TARGET_PRE, nc.TARGET_LAST_SENT, nc.TARGET_REGISTERS)
+                   for offset in (0, 1)])
 
 # Each packet follows the one before it with one frame-low cycle between them and names
 # another target and offset, so every node parses new command and address bytes while a
@@ -623,6 +627,21 @@ MISS_STEPS = [("write", "A"), ("write", "B"), ("write", "A"), ("write", "A"),
               ("read", "A"), ("write", None), ("write", "C"), ("write", "B"),
               ("read", "B"), ("write", "A"), ("read", None), ("write", "C"),
               ("read", "C"), ("write", "B"), ("read", "A"), ("write", "A")]
+
+# two sweeps over all eight cores follow the steps at this period
+MISS_SWEEP_PERIOD = 100
+
+
+def held_mask(location):
+    target, offset = location
+    if target == nc.TARGET_REGISTERS:
+        return 0xFF if offset == nc.REGISTER_THRESHOLD else 0x1F
+    return (1 << (8 * nc.TARGET_WIDTH[target])) - 1
+
+
+def landings(location, other):
+    """Where a write to location lands if it takes its held offset, or its held target, from other."""
+    return [(location[0], other[1]), (other[0], location[1])]
 
 
 class MissTracker:
@@ -636,48 +655,92 @@ class MissTracker:
         self.kept = set()
         self.used = set()
 
-    def value(self, location):
-        """A value for location whose low bits no other location holds or is sent."""
-        target, offset = location
-        if target == nc.TARGET_REGISTERS:
-            bits, key_bits = (8 if offset == nc.REGISTER_THRESHOLD else 5), 5
-        else:
-            bits, key_bits = 8 * nc.TARGET_WIDTH[target], 32
+    def held(self, core, location):
+        """The values that a read of location in core may return at the end."""
+        values = [self.old[core, location]]
+        if (core, location) in self.written:
+            values.append(self.written[core, location][1])
+        return values
+
+    def value(self, location, core=None):
+        """A value for location whose bits 31:0 no other location holds or is sent. Within a
+        core it also differs from the register values in bits 4:0, the bits that SHIFT keeps."""
+        registers = [value & 0x1F for register in (nc.REGISTER_THRESHOLD, nc.REGISTER_SHIFT)
+                     if (core, (nc.TARGET_REGISTERS, register)) in self.old
+                     for value in self.held(core, (nc.TARGET_REGISTERS, register))]
         while True:
-            value = self.case.rng.randrange(1, 1 << bits)
-            key = (target == nc.TARGET_REGISTERS, value & ((1 << key_bits) - 1))
-            if key not in self.used:
-                self.used.add(key)
+            value = self.case.rng.randrange(1, held_mask(location) + 1)
+            if value & 0xFFFFFFFF not in self.used and value & 0x1F not in registers:
+                self.used.add(value & 0xFFFFFFFF)
                 return value
 
+    def unused(self, core, location):
+        return (core, location) not in self.written and (core, location) not in self.kept
+
     def free(self, core):
-        return sum((core, location) not in self.written and (core, location) not in self.kept for location in MISS_LOCATIONS)
+        return sum(self.unused(core, location) for location in MISS_LOCATIONS)
 
     def setup(self):
         for core in range(8):
             for location in MISS_LOCATIONS:
-                value = self.value(location)
+                value = self.value(location, core)
                 self.old[core, location] = value
                 self.case.write(location[0], location[1], value, hops=core)
 
-    def choose(self, command, core, previous):
-        """A location unlike the previous packet's. A write behind an open write takes one that
-        the open write's core never gets written, and keeps it so, to show where that write's
-        data would land."""
-        choices = [location for location in MISS_LOCATIONS
-                   if previous is None or (location[0] != previous[1][0] and location[1] != previous[1][1])]
-        if command == "write" and core is not None:
-            choices = [location for location in choices
-                       if (core, location) not in self.written and (core, location) not in self.kept]
-        elif command == "read" and core is not None:
-            choices = [location for location in choices if (core, location) in self.written] or choices
-        if command == "write" and previous is not None and previous[0] is not None:
-            clean = [location for location in choices if (previous[0], location) not in self.written]
-            choices = clean or choices
-        location = self.case.rng.choice(choices)
-        if command == "write" and previous is not None and previous[0] is not None:
-            self.kept.add((previous[0], location))
-        return location
+    def plan(self, steps):
+        """Locations for steps of (command, core, rule), found by a search in random order. A
+        write takes a location that its core has not had written and does not keep. A step with
+        a rule names another target and offset than the step before. With "keep", both landings
+        of a write just before it are tracked, and that write's core keeps them from every later
+        write; landings that the core keeps already are taken last."""
+        written = set()
+        kept = set()
+        locations = []
+        writes_after = [[core for command, core, rule in steps[index:] if command == "write" and core is not None]
+                        for index in range(len(steps) + 1)]
+
+        def free(core):
+            return [location for location in MISS_LOCATIONS
+                    if self.unused(core, location) and (core, location) not in written | kept]
+
+        def search(index):
+            if index == len(steps):
+                return True
+            if any(writes_after[index].count(core) > len(free(core)) for core in set(writes_after[index])):
+                return False
+            command, core, rule = steps[index]
+            previous = locations[-1] if locations else None
+            choices = [location for location in MISS_LOCATIONS
+                       if rule is None or previous is None or (location[0] != previous[0] and location[1] != previous[1])]
+            if command == "write" and core is not None:
+                choices = [location for location in choices if location in free(core)]
+            open_core = steps[index - 1][1] if index and steps[index - 1][0] == "write" else None
+            if rule == "keep" and open_core is not None:
+                choices = [location for location in choices if set(landings(previous, location)) <= set(MISS_LOCATIONS)]
+            self.case.rng.shuffle(choices)
+            if command == "read" and core is not None:
+                choices.sort(key=lambda location: (core, location) not in self.written and (core, location) not in written)
+            if rule == "keep" and open_core is not None:
+                choices.sort(key=lambda location: len({(open_core, landing) for landing in landings(previous, location)}
+                                                      & (self.kept | kept)))
+
+            for location in choices:
+                added = set()
+                if rule == "keep" and open_core is not None:
+                    added = {(open_core, landing) for landing in landings(previous, location)} - kept
+                if command == "write" and core is not None:
+                    written.add((core, location))
+                kept.update(added)
+                locations.append(location)
+                if search(index + 1):
+                    return True
+                locations.pop()
+                kept.difference_update(added)
+                written.discard((core, location))
+            return False
+
+        assert search(0), "no locations for the steps"
+        return locations
 
     def expected(self, core, location):
         """Data, alternative, flags and pins of a read of location that is done."""
@@ -688,7 +751,7 @@ class MissTracker:
         return value, self.old[key], RING_ALT_DATA, number, self.last_read.get(key)
 
     def write(self, core, location, flags):
-        value = self.value(location)
+        value = self.value(location, core)
         hops = core if core is not None else self.case.rng.randrange(8, 128)
         byte_list = nc.packet(nc.COMMAND_WRITE, location[0], location[1], value, hops)
         status = nc.STATUS_DONE if core is not None else 0
@@ -696,6 +759,7 @@ class MissTracker:
         if core is not None:
             assert (core, location) not in self.written
             self.written[core, location] = (number, value)
+        return value
 
     def read(self, core, location, flags):
         """A read sent with data of its own, which it replaces only if it is done."""
@@ -711,6 +775,47 @@ class MissTracker:
         if (core, location) in self.written:
             self.last_read[core, location] = number
 
+    def clear(self, location):
+        """A clear for no core, sent with the address bytes of location."""
+        sent = self.value((nc.TARGET_SYNAPSE, 0))
+        byte_list = nc.packet(nc.COMMAND_CLEAR, location[0], location[1], sent, self.case.rng.randrange(8, 128))
+        self.case.ring_raw(byte_list, 0, sent)
+
+    def run(self, steps):
+        """Sends steps of (command, core, rule); returns the number of writes whose landings are kept."""
+        kept = 0
+        open_write = None
+        for (command, core, rule), location in zip(steps, self.plan(steps)):
+            if rule == "keep" and open_write is not None:
+                open_core, open_location, open_value = open_write
+                for landing in landings(open_location, location):
+                    assert all((open_value ^ other) & held_mask(landing) for other in self.held(open_core, landing))
+                    self.kept.add((open_core, landing))
+                kept += 1
+            open_write = None
+            if command == "write":
+                value = self.write(core, location, RING_MAY_MISS)
+                if core is not None:
+                    open_write = (core, location, value)
+            elif command == "read":
+                self.read(core, location, RING_MAY_MISS)
+            else:
+                self.clear(location)
+        return kept
+
+
+def miss_sweeps(order):
+    """Every core in order takes a write, followed by a clear for no core, whose command, target
+    and offset bytes the core must not take for its write. The second sweep, turned by half so
+    that each core's first write has long finished, follows each write with the next core's."""
+    steps = []
+    for core in order:
+        steps += [("write", core, None), ("clear", None, "keep")]
+    for position, core in enumerate(order[4:] + order[:4]):
+        steps.append(("write", core, "keep" if position else None))
+    steps.append(("clear", None, "keep"))
+    return steps
+
 
 def ring_miss():
     case = Case("ring_miss", 19)
@@ -723,18 +828,16 @@ def ring_miss():
         case.mark("ring %d ps" % period)
         order = sorted(range(8), key=lambda core: (-tracker.free(core), case.rng.random()))
         roles = {"A": order[0], "B": order[1], "C": order[2], None: None}
+        steps = [(command, roles[role], "other") for command, role in MISS_STEPS]
+        if period == MISS_SWEEP_PERIOD:
+            # the cores of the steps come last, when their own accesses have finished
+            rest = order[3:]
+            case.rng.shuffle(rest)
+            steps += miss_sweeps(rest + [roles["C"], roles["B"], roles["A"]])
         case.ring_clock(period)
-        previous = None
-        for command, role in MISS_STEPS:
-            core = roles[role]
-            location = tracker.choose(command, core, previous)
-            if command == "write":
-                tracker.write(core, location, RING_MAY_MISS)
-            else:
-                tracker.read(core, location, RING_MAY_MISS)
-            previous = (core if command == "write" else None, location)
+        kept = tracker.run(steps)
         case.ring_clock()
-        case.missed(1)
+        case.missed(max(1, kept))
 
     # every location of every core, at a period where each access fits its packet
     case.mark("read back")
