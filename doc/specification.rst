@@ -1163,3 +1163,9 @@ crossings, structure and LVS. The mutant check caught 28 of 30 and 19 of 20
 at first, and 29 of 30 and 19 of 20 once the bench checked that a test-mode
 reset resets every core (``runs/mutants.rst``). The run records of the change are
 ``runs/top_clock_tree.rst`` and the closing run.
+
+After release 1.0 the cluster bench gained a tenth run, ``ring_miss``, in
+which ring accesses miss their packets at ring periods of 100 to 860 ps, as
+the interface allows below three core cycles a ring cycle, and every location
+that such an access could reach is read back. The RTL did not change. With it
+the top's mutant check catches the ring node's held offset (``runs/mutants.rst``).

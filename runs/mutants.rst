@@ -49,7 +49,9 @@ defines at the ports (reasoned from the RTL, not proved):
 * ``ring_node.v``, ``request_offset`` loaded every cycle, and
   ``request_live_q`` stuck at 1: both differ only when a request is still up
   when the next packet's address passes, which the interface's clocks never
-  allow.
+  allow. The first is caught since by the top bench's ``ring_miss`` run, which
+  runs the ring faster than the core clock (section Ring accesses that miss
+  their packets below).
 
 Coverage exclusions, in ``signoff/*.toml`` with their reasons: the ring node's
 byte index saturating in a frame of 64 bytes, the ring node's paths for a core
@@ -107,3 +109,69 @@ control   19 of 20     19 of 20     90
 Both remaining survivors are those answered in the list above
 (``bank_arbiter.v`` in ``u_core1``'s bank 3 and the ring node's
 ``request_offset``).
+
+Ring accesses that miss their packets
+-------------------------------------
+
+The ring node's survivor in the top's control draw (number 90:
+``request_offset`` of ``u_core1``'s ring node loaded in every ``ring_clk``
+cycle, instead of only when a request starts) was answered above by the
+interface's clocks. The interface also defines what happens when the ring
+clock is faster than a third of the core clock: an access can miss its
+packet, the status says busy, a write may still take effect, and the core
+finishes the access before it takes the next one. No run tested that, and it
+is where the mutant shows. A missed write is still crossing into the core
+when the next packet's address bytes pass the node, so with the mutant the
+write lands at the next packet's offset.
+
+The top bench now has a tenth run, ``ring_miss`` (``+ring_ns=2.1``). It gives
+every core its own old values at twelve locations, every target at offsets 0
+and 1 and the lookup and synapse memories also at 0x16A, all with distinct low
+bits. At ring periods of 200, 120, 860 and 100 ps it then sends packets back
+to back, one frame-low cycle apart, each naming another target and offset
+than the one before. At 100 ps every core gets missed writes followed by a
+clear addressed to no core and by the next core's write. A packet addressed
+to a core must answer exactly done or exactly busy, a busy answer must leave
+the data bytes as sent, a done read must return its own location's value, and
+each phase must have at least 16 busy answers. At 2.1 ns every tracked
+location is read back, and it must hold its old value or a value that a
+packet addressed to it wrote (the new one if that write answered done).
+
+The first version of the case (commit 1b0c9f2) failed on a copy of the RTL
+in which every ring node let its command, target and offset follow the
+passing packets, but the sign-off command's draw, which changes only the
+offset of one core's node, survived it (run on the top with
+``--only lock,design,bench,coverage,mutants``, ``-j 6``): a write that lands at
+the next packet's offset within its own target mostly hit a location that
+was not read back. The case was then made to put every such landing on a
+read-back location (commit 2488a41). It fails on scratch copies of the RTL
+with the offset alone, the target alone or the command alone following the
+passing packets, in any one of the eight cores (24 copies, 10 generator seeds
+each), and passes on the RTL. Its first failing line with the offset fault in
+``u_core1``::
+
+    ring packet 200 (route 01 command 01 address 1000): data back bb2c...878c6571, expected 7f2f...ef4ce072 or eb9f...339e15b2, bits 31:0 as sent by write packet 166
+
+The sign-off command's mutant check on the top then drew the same mutants
+and caught number 90 in the ``ring_miss`` run:
+
+========  ===========  ===========  =======================
+Draw      Before       After        Survivors after
+========  ===========  ===========  =======================
+all       29 of 30     29 of 30     12
+control   19 of 20     20 of 20     none
+========  ===========  ===========  =======================
+
+The run took 524 s with ``-j 6``. The bench passed its 14 items (ten runs,
+with the figures), and coverage its 8. ``ring_miss`` reaches three of the
+five ring node lines that the coverage exclusion listed (a launch that waits
+for a request, a write blocked by an open request, and a read whose answer
+missed its first data byte), so the exclusion keeps only the two that need a
+core reset while an access is open. The ten runs take about 35 to 45 s in
+Verilator, depending on the machine's load, against the 40 s that the sign-off
+command asks for. Gate-level simulation of the ten runs passed on the synthesized and
+the routed netlists of the closing run's layout (``--only gatesim``, 20 of 20
+items, on the bench of commit 1b0c9f2).
+
+The top's remaining survivor (``bank_arbiter.v`` in ``u_core1``'s bank 3) and
+the core's three stay answered by reasoning, as listed above.
