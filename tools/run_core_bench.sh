@@ -23,6 +23,7 @@ cat > $build/runs.txt <<'RUNS'
 +test=core_reset
 +test=ring_reset
 +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
++test=ring_reset_open
 RUNS
 
 status=0
