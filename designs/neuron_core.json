@@ -68,7 +68,8 @@
    "+test=random +seed=2",
    "+test=core_reset",
    "+test=ring_reset",
-   "+test=reset_min"
+   "+test=reset_min",
+   "+test=ring_reset_open"
   ]
  },
  "spec": "doc/specification.rst",

@@ -518,6 +518,32 @@ def reset_case(synapses):
     return script.save()
 
 
+def ring_reset_open_case(synapses):
+    """Labelled parts for the run in which ring resets meet accesses still open in the core."""
+    script = Script("ring_reset_open", "rows and sweeps around ring resets that meet open accesses")
+    rows = fixed_rows()
+    script.label(0)
+    script.load(synapses, {axon: rows[axon] for axon in (0, 10)})
+    script.clear()
+    script.registers(0, 4)
+    script.ret()
+
+    script.label(1)
+    script.comment("after a run of resets: the rows are intact, then a short row and a longer one and an end of timestep")
+    script.read(nc.TARGET_LOOKUP, 0)
+    script.read(nc.TARGET_LOOKUP, 5)
+    script.read(nc.TARGET_SYNAPSE, 0)
+    script.read(nc.TARGET_SYNAPSE, 1)
+    script.load(synapses, {axon: rows[axon] for axon in (0, 10)})
+    script.clear()
+    script.registers(1, 2)
+    script.traffic([spike_flit(0, 37), spike_flit(10, -12, 0, 90), end()])
+    script.sync()
+    script.read(nc.TARGET_PRE, 163)
+    script.ret()
+    return script.save()
+
+
 def workload_case(synapses):
     rng = random.Random(14)
     script = Script("workload", "throughput: conflict-free rows of 1024 synapses, then a burst of random rows")
@@ -577,7 +603,8 @@ def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     synapses = synapse_words(1)
     paths = [rows_case(synapses), ring_case(synapses), stall_case(synapses), reset_case(synapses),
-             workload_case(synapses), random_case(synapses, 1), random_case(synapses, 2)]
+             workload_case(synapses), random_case(synapses, 1), random_case(synapses, 2),
+             ring_reset_open_case(synapses)]
     for path in paths:
         print("%s %d bytes" % (os.path.relpath(path), os.path.getsize(path)))
 
