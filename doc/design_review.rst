@@ -6,7 +6,7 @@ were given only the requirements and the plan. Each finding below was shown
 with a concrete failing case, and the plan was fixed before the RTL. Rows R1
 to R13 and the finding that was not accepted come from that review. Rows S1 to
 S3 come from a second reading of the fixed plan, which also worked cases by
-hand and ran nothing. Rows M1 to M4 were found later by the protocol models,
+hand and ran nothing. Rows M1 to M5 were found later by the protocol models,
 the benches and the first layout of the core. Every fix is carried by
 *Kasai-NC specification* and *Kasai-NC interface*. The last column names the
 bench run, model, check or run that covers each row now. Every bench run is
@@ -238,3 +238,17 @@ part of sign-off's bench and gate-level simulation checks at its level.
        230.904 x 1108.35 um, within sign-off's goal of 256,500 um2
        (255,922 um2), and the top layout check of ``make check``
        (channels at most 12 um, 11.07 um here)
+   * - M5
+     - With the ring clock at 0.1 ns, faster than ``clk``, ``ring_rst_n``
+       held for the stated minimum of 4 ``ring_clk`` periods (0.4 ns) just
+       after a lookup write to offset 85 is handed on. The core starts the
+       write only after the next packet has replaced the ring node's held
+       offset and data, so the write lands at offset 42. At 0.05 ns the core
+       misses the request's fall and hands the earlier read's data to the
+       next packet.
+     - minor, none at the ring clock of ``func``
+     - ``ring_rst_n``'s minimum is 4 ``ring_clk`` periods and 16 ``clk``
+       periods, whichever is longer. The RTL is unchanged.
+     - core bench run ``ring_reset_open`` (ring resets at that minimum
+       meeting open accesses at ring periods of 0.2, 0.1 and 0.05 ns), on
+       the RTL and in sign-off's gate-level simulation

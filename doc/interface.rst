@@ -438,8 +438,20 @@ Reset           Minimum                      Reason
                                              synchronizer before the core leaves
                                              reset
 ``ring_rst_n``  4 ``ring_clk`` periods       the four synchronizer stages of the
-                                             ring domain
+                and 16 ``clk`` periods,      ring domain, and the core must see
+                whichever is longer          the ring node's request fall and end
+                                             an access that it had started (at
+                                             most about 10 ``clk`` cycles, a
+                                             clear aside) before a new packet
+                                             can change the request's fields
 ==============  ===========================  ==================================
+
+In ``func`` the ring clock's 4 periods (40 ns) are the longer. A ring clock
+faster than 4 ``clk`` periods (2.72 ns) needs ``ring_rst_n`` held for 16
+``clk`` periods (10.88 ns). A shorter ring reset can let an access that the
+core has not yet started take the next packet's offset or data, or hand the
+earlier access's answer to the next packet, as the core bench's
+``ring_reset_open`` run showed at ring periods of 0.1 and 0.05 ns.
 
 A reset of either length or longer, asserted in any cycle, alone or with the
 other, leaves every port idle and every register defined. A transfer that
