@@ -175,3 +175,57 @@ items, on the bench of commit 1b0c9f2).
 
 The top's remaining survivor (``bank_arbiter.v`` in ``u_core1``'s bank 3) and
 the core's three stay answered by reasoning, as listed above.
+
+Ring resets that meet open accesses
+-----------------------------------
+
+The core's control survivor (number 105: ``wait_target_q`` of
+``core_control`` loaded in every cycle without a pending request, instead of
+only with one) was answered by the ring node holding the request's fields
+until the acknowledge. That holds until a ring reset drops the request while
+the core still works on it. The interface says that the access then completes
+in the core with its result dropped, and that a packet reaching the core
+while it is still open returns busy and does nothing. With the mutant, the
+core's wait follows the next packet's target and can wait for the wrong
+memory.
+
+The core bench has a tenth run, ``ring_reset_open``. At ring periods of 0.2,
+0.1 and 0.05 ns it hands the core a lookup, synapse, pre-activation or
+last-sent read or write, or a clear, resets the ring at delays of 0 to about
+4 ns after the access was handed on (351 instances), and sends a packet to
+the same core with another target and offset as soon as the ring domain takes
+bytes again. It checks that packet's answer (done and correct, or busy and
+nothing done), that the earlier write landed only at its own location if at
+all, that a clear ran in full or not at all, and that reads, writes, rows and
+sweeps work afterwards against the reference model. Each period must show
+the earlier writes and clears reaching the core.
+
+With the ring reset held for the interface's minimum as it then stood, 4
+``ring_clk`` periods, the run failed on the RTL at 0.1 and 0.05 ns with 21
+misses, and passed at 0.2 ns. A ring reset of 0.4 or 0.2 ns is shorter than
+the core's synchronizer of the request and its access, so the next packet can
+replace the ring node's held offset and data before the core starts the
+earlier write, and at 0.05 ns the core can miss the request's fall altogether
+and hand the earlier access's answer to the next packet::
+
+    MISS cycle 147369 ring cycle 40402: target 0 offset 42 reads ...cacf88f71bf03c61 after a lookup write met by a ring reset 3 cycles of 0.10 ns after it was handed on to offset 85; it held ...387a8b1f5c36e315
+    MISS cycle 139905 ring cycle 38173: read of target 2 behind a lookup read met by a ring reset 30 cycles of 0.10 ns after it was handed on returned ...1acce9734c20ff44, not ...63bdfc33
+
+The minimum was wrong, not the RTL. The interface now asks ``ring_rst_n`` to
+last 4 ``ring_clk`` periods and 16 ``clk`` periods, whichever is longer (40 ns
+in ``func``, where the ring period is 10 ns, so nothing changes there), and
+``doc/design_review.rst`` lists it as row M5. With the reset at that minimum
+the run passes on the RTL at all three periods, 1.9 s in Verilator, and every
+write and clear kind reached the core in each period.
+
+With that minimum the mutant no longer shows: the earlier access ends during
+the reset, before the next packet can change the held fields, so a copy of
+the RTL with the mutant passed the run. The core's whole mutant check on
+commit b1406fe (``--only lock,design,bench,coverage,mutants``, ``-j 4``,
+212 s) drew the same mutants and left the same three survivors, so number
+105 stays answered by reasoning, now with this reason: it changes the
+outputs only with a ring reset shorter than the interface's minimum.
+
+The run reaches both ``core_control`` lines that the core's coverage
+exclusion listed, so that exclusion is gone, and one of the ring node's
+(a read whose answer missed its first data byte).

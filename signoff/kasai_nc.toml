@@ -62,7 +62,7 @@ reason = "each needs the core clock domain to enter reset while an access is sti
 [[coverage.exclude]]
 module = "core_control"
 text = ["if (!request_seen) begin", "if (abandon_q || !request_seen) begin"]
-reason = "the request falls during an access only when a ring reset drops it, and it stays high for at least one ring_clk period of 10 ns, longer than the longest access of about 10 clk cycles; at the faster ring clocks of some bench runs a ring reset in one exact cycle could reach these lines, and no case does"
+reason = "the request falls during an access only when a ring reset drops it, and it stays high for at least one ring_clk period of 10 ns, longer than the longest access of about 10 clk cycles; at the faster ring clocks of some top bench runs a ring reset in one exact cycle could reach these lines, and no case does; the core bench's ring_reset_open run reaches both"
 
 [power]
 workload = "+test=workload +ring_ns=10"

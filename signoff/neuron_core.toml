@@ -74,13 +74,8 @@ reason = "the byte index saturates only in a frame of 64 bytes or more, and ever
 
 [[coverage.exclude]]
 module = "ring_node"
-text = ["if (request_live_q && live_q) begin", "end else if (start) begin", "if (launch_q && !core_running) begin", "if (write_blocked) begin", "if (!got_now) begin"]
-reason = "each needs a core answer still missing at the first data byte or when the next packet arrives; at the interface's clocks the core answers within about a dozen clk cycles plus two ring_clk cycles, and these paths are exercised by the ring node's unit bench at three core cycles a ring cycle"
-
-[[coverage.exclude]]
-module = "core_control"
-text = ["if (!request_seen) begin", "if (abandon_q || !request_seen) begin"]
-reason = "the request falls during an access only when a ring reset drops it, and it stays high for at least one ring_clk period of 10 ns, longer than the longest access of about 10 clk cycles; at the faster ring clocks of some bench runs a ring reset in one exact cycle could reach these lines, and no case does"
+text = ["if (request_live_q && live_q) begin", "end else if (start) begin", "if (launch_q && !core_running) begin", "if (write_blocked) begin"]
+reason = "each needs the next packet to reach the node while the core's answer to an earlier one is still missing, or a core reset while an access is open; no run of the core bench sends a packet right behind one whose answer is missing or resets the core during an open access, the top bench's ring_miss run reaches the launch that waits behind a missing answer and the blocked write in every core, and the ring node's unit bench resets the core in each phase of a read at three core cycles a ring cycle"
 
 [[allow]]
 what = "constant_output"
