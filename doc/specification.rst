@@ -1164,8 +1164,14 @@ at first, and 29 of 30 and 19 of 20 once the bench checked that a test-mode
 reset resets every core (``runs/mutants.rst``). The run records of the change are
 ``runs/top_clock_tree.rst`` and the closing run.
 
-After release 1.0 the cluster bench gained a tenth run, ``ring_miss``, in
-which ring accesses miss their packets at ring periods of 100 to 860 ps, as
-the interface allows below three core cycles a ring cycle, and every location
-that such an access could reach is read back. The RTL did not change. With it
-the top's mutant check catches the ring node's held offset (``runs/mutants.rst``).
+After release 1.0 each bench gained a tenth run, with the ring clock faster
+than the core clock. In the cluster bench's ``ring_miss``, ring accesses miss
+their packets at ring periods of 100 to 860 ps, as the interface allows below
+three core cycles a ring cycle, and every location that such an access could
+reach is read back. With it the top's mutant check catches the ring node's
+held offset. In the core bench's ``ring_reset_open``, ring resets meet
+accesses that are still open in the core, at ring periods of 0.2 to 0.05 ns.
+It showed that a ring reset of 4 ``ring_clk`` periods is too short for the
+core when the ring clock is that fast, so the interface's minimum for
+``ring_rst_n`` is now 4 ``ring_clk`` periods and 16 ``clk`` periods, whichever
+is longer. The RTL did not change (``runs/mutants.rst``).
