@@ -1,6 +1,48 @@
 Closing run
 ===========
 
+Closing run at commit 93b6acd
+-----------------------------
+
+After release 1.0 both benches gained a tenth run (``runs/mutants.rst``), the
+interface's minimum ring reset changed, and coverage exclusions followed. The
+RTL, constraints and layout scripts did not change. ``make signoff
+SIGNOFF_FLAGS=--record`` ran again from a clean clone of commit 93b6acd into an
+empty build folder, on 2026-12-24 from 07:57 to 09:58, 121 minutes on 15
+cores, with a dry run of ``.ci/run`` on the same commit beside it for its
+first 21 minutes (exit 0). The whole runs are core-r5 and top-r4, and flat
+timing is flat-r7 (``runs/runs.csv``). The routed DEFs of both levels are
+byte for byte those of the run below, and ``runs/signoff.csv`` came out
+unchanged. The driver's summary::
+
+    PASS  flow                   both levels to GDS, placed views and routed core views
+    PASS  signoff neuron_core    SIGNOFF PASS, 28 passed
+    PASS  signoff kasai_nc       SIGNOFF PASS, 29 passed
+    PASS  flat timing            4 runs, setup +2.8 ps (func SS), hold +0.4 ps (func FF)
+    PASS  figures                21 passed, 0 failed, SLVT 8.8% / 18.0%, port skew clk at most 11.9 ps
+    PASS  layout neuron_core     15 checks ok
+    PASS  layout kasai_nc        35 checks pass
+    PASS  four-state neuron_core reset_min, no control output unknown
+    PASS  four-state kasai_nc    reset_min BENCH PASS, 5 s
+    PASS  scan shift neuron_core 2 of 2 chains shift
+    PASS  scan shift kasai_nc    18 of 18 chains shift
+    PASS  flat latency           ingress 5 cycles (bound 6), egress 4 (bound 6)
+    SIGN-OFF PASS: 12 of 12 items pass, 121 min (logs in build/signoff_all)
+
+    SIGNOFF PASS neuron_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kasai_nc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the whole runs equals that of core-r4 and top-r3 below, but
+for the mutants: the top's control draw now catches 20 of 20 (29 of 30 over
+all modules), and the core's stays at 28 of 30 and 19 of 20. The core's whole
+run took 31 minutes, its gate-level simulation now including
+``ring_reset_open``, and the top's 58 (``drc`` 3,495 s). The release runs of
+``runs/release.rst`` were made on the build of the run below and were not
+repeated on this one.
+
+Closing run at commit 074f09b
+-----------------------------
+
 The closing run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
 of commit 074f09b into an empty build folder, on 2026-12-24 from 01:21 to
 03:05, 104 minutes on 15 cores. It built both levels to GDS (4 minutes), then

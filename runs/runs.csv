@@ -25,3 +25,6 @@ flat-r5,2026-12-24,074f09b,kasai_nc flat with eight routed cores (layouts of cor
 flat-r6,2026-12-24,a818e74,kasai_nc flat with eight routed cores (layouts of core-r4 and top-r3; sign-off's parasitics),flat timing (func and shift at SS and FF) with the scan and reset wires and port net delays,2.8,0.0,0.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
 core-rel,2026-12-24,074f09b,neuron_core,whole sign-off with --release on the layout of core-r4: PASS,10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),release.rst
 top-rel,2026-12-24,074f09b,kasai_nc,whole sign-off with --release on the layout of top-r3: PASS,2.8,0,0.4,not measured,0,255922 (die 230.904 x 1108.350),release.rst
+core-r5,2026-12-24,93b6acd,neuron_core,GDS; whole sign-off PASS in the second closing run (layout equal to core-r4),10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),closing.rst
+top-r4,2026-12-24,93b6acd,kasai_nc,GDS on core-r5's routed views; whole sign-off PASS in the second closing run (layout equal to top-r3),2.8,0,0.4,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
+flat-r7,2026-12-24,93b6acd,kasai_nc flat with eight routed cores (layouts of core-r5 and top-r4; sign-off's parasitics),flat timing (func and shift at SS and FF) in the second closing run,2.8,0.0,0.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst

@@ -13,7 +13,10 @@ memories and thresholds.
 <img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="360">
 
 **Signed off: SIGNOFF PASS at both levels** in one clean-checkout `make signoff`
-of commit 074f09b, with every own check passing ([runs/closing.rst](runs/closing.rst)).
+of commit 93b6acd, with every own check passing, as at commit 074f09b before it
+([runs/closing.rst](runs/closing.rst)). Since release 1.0 only the benches (a
+tenth run each), coverage exclusions, the interface's minimum ring reset and
+documents changed.
 **Release 1.0** is commit 663d824 ([doc/release.rst](doc/release.rst)), and
 `signoff run --release` passed at both levels on the closing run's build
 ([runs/release.rst](runs/release.rst)).
@@ -21,9 +24,11 @@ of commit 074f09b, with every own check passing ([runs/closing.rst](runs/closing
 ## Targets and results
 
 Every figure below is from the closing run: `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 074f09b into an empty build folder
-([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r4
-and top-r3 and its flat timing is flat-r5 ([runs/runs.csv](runs/runs.csv)).
+from a clean checkout of commit 93b6acd into an empty build folder
+([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r5
+and top-r4 and its flat timing is flat-r7 ([runs/runs.csv](runs/runs.csv)); the
+layouts and every figure but the top's mutants equal those of core-r4, top-r3
+and flat-r5 at commit 074f09b, from which release 1.0 took its figures.
 Slack is the sign-off command's, from the routed layout with extracted
 parasitics and 5% OCV, worst of the `func` and `shift` modes at SS, TT and FF.
 Figures that rest on the SRAMs' typical-only views (every path through a
@@ -31,25 +36,25 @@ macro, power and IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +2.8 ps | core-r4, top-r3 |
-| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +0.4 ps (FF) | core-r4, top-r3 |
-| flat timing across both levels | >= 0 | setup +2.8 ps (func SS), hold +0.4 ps (func FF) | flat-r5 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +2.8 ps | core-r5, top-r4 |
+| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +0.4 ps (FF) | core-r5, top-r4 |
+| flat timing across both levels | >= 0 | setup +2.8 ps (func SS), hold +0.4 ps (func FF) | flat-r7 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
 | ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and flat routed netlist |
 | egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and flat routed netlist |
-| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r4) |
-| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r4) |
+| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r5) |
+| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r5) |
 | SLVT share of cells | <= 32% | core 8.8%, top 18.0% (routed) | closing run, figures |
 | core utilization at the floorplan | 60% | 60.0% | closing run, figures |
 | channels between pairs | <= 12 um | 11.07 um | closing run, figures |
-| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 20.9 ps | core-r4, top-r3 (sign-off clocks) |
-| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS), estimates | core-r4, top-r3 |
-| router DRC and LVS | 0 | 0 at both levels | core-r4, top-r3 |
-| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r4 |
-| cells, top (estimate 28,000) | | 7,004 synthesized, 12,030 placed | top-r3 |
-| cells, cluster (about 300,000 as placed) | | 273,980 synthesized, 346,966 placed | core-r4, top-r3 |
-| power at the workload | | core 134.3 mW, cluster 1,078.8 mW, estimates | core-r4, top-r3 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 19 | core-r4, top-r3 |
-| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r4, top-r3 |
+| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 20.9 ps | core-r5, top-r4 (sign-off clocks) |
+| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS), estimates | core-r5, top-r4 |
+| router DRC and LVS | 0 | 0 at both levels | core-r5, top-r4 |
+| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r5 |
+| cells, top (estimate 28,000) | | 7,004 synthesized, 12,030 placed | top-r4 |
+| cells, cluster (about 300,000 as placed) | | 273,980 synthesized, 346,966 placed | core-r5, top-r4 |
+| power at the workload | | core 134.3 mW, cluster 1,078.8 mW, estimates | core-r5, top-r4 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 20 | core-r5, top-r4 |
+| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r5, top-r4 |
 | scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 | closing run |
 
 The top holds only the spine, since the cores are hardened, so it has a
@@ -85,7 +90,7 @@ Open:
 * The SRAMs are the kit's fakeram views with a typical timing view only, so
   paths through them, power and IR drop are estimates. ASAP7's extraction
   rules hold one RC corner.
-* Five mutants survive the benches (three in the core's draws, two in the
+* Four mutants survive the benches (three in the core's draws, one in the
   top's), each answered by reasoning in [runs/mutants.rst](runs/mutants.rst),
   none proved equivalent.
 * The four-state runs, scan shift of the top and flat timing run in
@@ -134,11 +139,11 @@ redone when the content of its inputs changes.
     make signoff SIGNOFF_FLAGS=--record
 
 builds both levels to GDS, then runs two lanes side by side. One runs the
-whole `signoff run` of the core (`-j 4`, 28 minutes in the closing run) and
-of the top (`-j 6`, 53 minutes), then `flat-timing` and `figures-routed`. The
+whole `signoff run` of the core (`-j 4`, 31 minutes in the closing run) and
+of the top (`-j 6`, 58 minutes), then `flat-timing` and `figures-routed`. The
 other runs the project's own checks: the layout checks, the four-state runs,
 scan shift of the core and of the top, and `flat-latency`. The closing run
-took 104 minutes on 15 cores. `SIGNOFF_FLAGS` goes to both whole runs
+took 121 minutes on 15 cores. `SIGNOFF_FLAGS` goes to both whole runs
 (`--record`). The command refuses `--record` and `--release` together, so the
 release runs are whole runs of their own, one level at a time
 ([runs/release.rst](runs/release.rst)).
