@@ -18,8 +18,9 @@ of commit 93b6acd, with every own check passing, as at commit 074f09b before it
 tenth run each), coverage exclusions, the interface's minimum ring reset and
 documents changed.
 **Release 1.0** is commit 663d824 ([doc/release.rst](doc/release.rst)), and
-`signoff run --release` passed at both levels on the closing run's build
-([runs/release.rst](runs/release.rst)).
+`signoff run --release` passed at both levels on the build of the closing run
+of 074f09b ([runs/release.rst](runs/release.rst)). The release runs were not
+repeated on the build of 93b6acd, whose routed layouts are the same.
 
 ## Targets and results
 
