@@ -7,7 +7,13 @@ with a concrete failing case, and the plan was fixed before the RTL. Rows R1
 to R13 and the finding that was not accepted come from that review. Rows S1 to
 S3 come from a second reading of the fixed plan, which also worked cases by
 hand and ran nothing. Rows M1 to M5 were found later by the protocol models,
-the benches and the first layout of the core. Every fix is carried by
+the benches and the first layout of the core. Rows P1 to P3 come from a
+review of the change to ``u_station0``'s port registers after release 1.0
+(*Kasai-NC specification*, section RTL freeze), made before the RTL changed by
+a reviewer who had not written it. The reviewer read the change against the
+interface, both benches and the flat latency count, coded it, ran the cluster
+bench and the latency count on it, and ran it beside the old station 0 in a
+bench of its own. It found no serious fault. Every fix is carried by
 *Kasai-NC specification* and *Kasai-NC interface*. The last column names the
 bench run, model, check or run that covers each row now. Every bench run is
 part of sign-off's bench and gate-level simulation checks at its level.
@@ -252,3 +258,40 @@ part of sign-off's bench and gate-level simulation checks at its level.
      - core bench run ``ring_reset_open`` (ring resets at that minimum
        meeting open accesses at ring periods of 0.2, 0.1 and 0.05 ns), on
        the RTL and in sign-off's gate-level simulation
+   * - P1
+     - In the change as first written, station 0's two egress output
+       registers updated their valid bits and pointers in ``if`` statements.
+       With the entry valid of an egress skid entry left without reset and
+       starting unknown, ``advance`` is unknown, the simulator takes the
+       ``else`` branch and ``egress_valid`` stays a known 0. The damaged
+       four-state run then ended on its watchdog at cycle 211,300 without
+       reporting ``egress_valid is unknown``, so the own check of the
+       four-state run failed.
+     - minor, a check's blind spot
+     - The valid bits and pointers are written as expressions, so an unknown
+       ``advance`` reaches ``egress_valid`` as it did before the change.
+     - ``make four-state-unreset-top`` (``egress_valid is unknown`` at cycle
+       94) and ``make four-state-top``
+   * - P2
+     - ``u_core0`` holds ``event_in_ready`` low until cycle 7, and the router
+       offers a flit for ``u_core0``, three flits with no destination and then
+       one for ``u_core1``. Before the change the flits with no destination
+       were dropped at the pins, ``ingress_ready`` fell at cycle 5 and the
+       last flit reached ``u_core1`` at cycle 9. Now each enters station 0's
+       buffer, so ``ingress_ready`` falls at cycle 2 and the last flit reaches
+       ``u_core1`` at cycle 12.
+     - minor, only under a stall
+     - None. Such a flit carries no work, no rule of the interface changes,
+       and without a stall a flit still passes every cycle. Dropping it from
+       the skid entry would add logic for a case that a router has no reason
+       to send. The interface and the specification now say that such a flit
+       takes a buffer entry until it reaches the head.
+     - No bench run times ingress under a stall with such flits. The
+       reviewer's own bench showed the case above.
+   * - P3
+     - The specification still said that station 0's egress output register
+       drives ``egress_data`` and holds its flit through a multiplexer.
+     - minor, documents
+     - The specification's sections Top level and spine, Egress merge,
+       Latency and RTL freeze describe the two output registers.
+     - reading
