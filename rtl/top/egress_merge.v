@@ -6,7 +6,9 @@
 // round-robin, and the station above keeps its turn for as many grants in a
 // row as there are cores above with flits waiting, so every active core gets
 // an equal share. The waiting count of this station and those above is
-// registered and passed down beside the bus.
+// registered and passed down beside the bus. Station 0 has two output
+// registers used in turn, so that the cluster's egress ready reaches only
+// their valid bits and the read pointer.
 module egress_merge #(
     parameter integer INDEX = 0
 ) (
@@ -57,8 +59,6 @@ module egress_merge #(
     wire        last_run;
     wire [63:0] next_data;
 
-    reg         main_valid;
-    reg  [63:0] main_data;
     reg  [2:0]  turn;
     reg  [2:0]  run;
     reg  [3:0]  waiting;
@@ -70,13 +70,10 @@ module egress_merge #(
 
     assign core_out_ready = ~skid_valid[1:0] & {2{rst_n}};
     assign above_ready    = ~skid_valid[2] & rst_n;
-    assign egress_valid   = main_valid & rst_n;
-    assign egress_data    = main_data;
     assign egress_waiting = waiting;
 
     // arbitration
     assign request   = skid_valid | in_valid;
-    assign main_free = ~main_valid | egress_ready;
     assign advance   = main_free & (|request);
 
     assign grant[0] = request[0] & (turn[0] | (turn[1] & ~request[1] & ~request[2]) | (turn[2] & ~request[2]));
@@ -165,26 +162,65 @@ module egress_merge #(
 
     assign next_data = first_request ? first : (second_request ? second : third);
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            main_valid <= 1'b0;
-        else
-            main_valid <= advance | ~main_free;
-    end
-
-    // On the cluster port the ready arrives too late for a clock gate, whose
-    // clock runs ahead of its registers, so the output register of station 0
-    // holds its flit through a multiplexer instead.
+    // On the cluster port the ready arrives too late for a clock gate or for
+    // the multiplexers of 64 data registers. Station 0 therefore writes its two
+    // output registers in turn and sends them in turn, so that egress_ready
+    // only clears a valid bit and moves the read pointer. A flit is written
+    // only into a register that was free at the start of the cycle, and each
+    // register holds its flit through a multiplexer.
     generate
-        if (INDEX == 0) begin : g_port_hold
+        if (INDEX == 0) begin : g_port_pair
+            reg  [1:0]  out_valid;
+            reg  [63:0] out_data0;
+            reg  [63:0] out_data1;
+            reg         write_q;
+            reg         read_q;
+            wire        sent;
+
+            assign egress_valid = (read_q ? out_valid[1] : out_valid[0]) & rst_n;
+            assign egress_data  = read_q ? out_data1 : out_data0;
+            assign sent         = (read_q ? out_valid[1] : out_valid[0]) & egress_ready;
+            assign main_free    = write_q ? ~out_valid[1] : ~out_valid[0];
+
             always @(posedge clk) begin
-                if (!rst_n)
-                    main_data <= 64'd0;
-                else if (advance)
-                    main_data <= next_data;
+                if (!rst_n) begin
+                    out_valid <= 2'b00;
+                    write_q   <= 1'b0;
+                    read_q    <= 1'b0;
+                end else begin
+                    out_valid[0] <= (out_valid[0] & ~(sent & ~read_q)) | (advance & ~write_q);
+                    out_valid[1] <= (out_valid[1] & ~(sent & read_q)) | (advance & write_q);
+                    write_q      <= write_q ^ advance;
+                    read_q       <= read_q ^ sent;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    out_data0 <= 64'd0;
+                    out_data1 <= 64'd0;
+                end else begin
+                    if (advance & ~write_q)
+                        out_data0 <= next_data;
+                    if (advance & write_q)
+                        out_data1 <= next_data;
+                end
             end
         end else begin : g_gated
-            wire main_clk;
+            reg         main_valid;
+            reg  [63:0] main_data;
+            wire        main_clk;
+
+            assign egress_valid = main_valid & rst_n;
+            assign egress_data  = main_data;
+            assign main_free    = ~main_valid | egress_ready;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    main_valid <= 1'b0;
+                else
+                    main_valid <= advance | ~main_free;
+            end
 
             clock_gate u_main_gate (
                 .clk     (clk),

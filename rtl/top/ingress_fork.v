@@ -1,11 +1,14 @@
 // Ingress fork of one station
 //
-// Each arriving flit is tagged with the slots meant for each of the three
-// destinations (the west core, the east core and the station above) and held
-// in a two-entry skid buffer. The head is offered to every destination that
-// has a slot in it, each copy carrying only its own slots. A delivered bit per
-// destination lets every copy leave as soon as its receiver is ready, and the
-// head is released when the last copy has gone.
+// Each flit is held in a two-entry skid buffer, tagged with the slots meant
+// for each of the three destinations (the west core, the east core and the
+// station above). The head is offered to every destination that has a slot in
+// it, each copy carrying only its own slots. A delivered bit per destination
+// lets every copy leave as soon as its receiver is ready, and the head is
+// released when the last copy has gone. Station 0 takes the port's bits into
+// its buffer as they are and tags the head, so that no logic lies between the
+// cluster's ingress pins and their registers. The other stations tag a flit
+// on its way in.
 module ingress_fork #(
     parameter integer INDEX = 0
 ) (
@@ -30,72 +33,93 @@ module ingress_fork #(
     localparam integer EAST = 2 * INDEX + 1;
     localparam [7:0] ABOVE = (8'hff << (2 * INDEX + 2)) & 8'hff;
 
-    wire        kind;
-    wire [1:0]  slot_valid;
-    wire [7:0]  mask0;
-    wire [7:0]  mask1;
-    wire [63:0] flit;
-    wire [1:0]  west_slots;
-    wire [1:0]  east_slots;
-    wire [1:0]  above_slots;
-    wire [2:0]  has;
-    wire        keep;
+    localparam integer WIDTH = (INDEX == 0) ? 64 : 73;
 
-    wire        head_valid;
-    wire [72:0] head;
-    wire [63:0] head_flit;
-    wire [1:0]  head_west;
-    wire [1:0]  head_east;
-    wire [1:0]  head_above;
-    wire [2:0]  head_has;
-    wire [2:0]  send;
-    wire [2:0]  taken;
-    wire        release_head;
-    reg  [2:0]  delivered;
+    wire [WIDTH-1:0] buffer_in;
+    wire             buffer_in_valid;
+    wire             head_valid;
+    wire [WIDTH-1:0] head;
+    wire [63:0]      head_flit;
+    wire [1:0]       head_west;
+    wire [1:0]       head_east;
+    wire [1:0]       head_above;
+    wire [2:0]       head_has;
+    wire [2:0]       send;
+    wire [2:0]       taken;
+    wire             release_head;
+    reg  [2:0]       delivered;
 
-    // slot routing
-    assign kind       = ingress_data[63];
-    assign slot_valid = {ingress_data[53] & ~kind, ingress_data[26]};
-    assign mask0      = ingress_data[25:18];
-    assign mask1      = ingress_data[52:45];
-
-    assign west_slots  = slot_valid & {mask1[WEST], mask0[WEST]};
-    assign east_slots  = slot_valid & {mask1[EAST], mask0[EAST]};
-    assign above_slots = slot_valid & {|(mask1 & ABOVE), |(mask0 & ABOVE)};
-    assign has         = {|above_slots, |east_slots, |west_slots};
-
-    // The port station clears slot 1 of an end flit and drops flits with no
-    // destination. Copies sent upward always have a slot for some station.
     generate
         if (INDEX == 0) begin : g_port
-            assign flit = kind ? {ingress_data[63:54], 27'd0, ingress_data[26:0]} : ingress_data;
-            assign keep = ingress_valid & (|has);
+            wire       kind;
+            wire [1:0] slot_valid;
+            wire [7:0] mask0;
+            wire [7:0] mask1;
+
+            assign buffer_in       = ingress_data;
+            assign buffer_in_valid = ingress_valid;
+
+            // slot routing of the head
+            assign kind       = head[63];
+            assign slot_valid = {head[53] & ~kind, head[26]};
+            assign mask0      = head[25:18];
+            assign mask1      = head[52:45];
+
+            assign head_west  = slot_valid & {mask1[WEST], mask0[WEST]};
+            assign head_east  = slot_valid & {mask1[EAST], mask0[EAST]};
+            assign head_above = slot_valid & {|(mask1 & ABOVE), |(mask0 & ABOVE)};
+            assign head_has   = {|head_above, |head_east, |head_west};
+
+            // Slot 1 of an end flit is cleared. A flit with no destination
+            // sends no copy and leaves the head at the next edge.
+            assign head_flit = kind ? {head[63:54], 27'd0, head[26:0]} : head;
         end else begin : g_spine
-            assign flit = ingress_data;
-            assign keep = ingress_valid;
+            wire       kind;
+            wire [1:0] slot_valid;
+            wire [7:0] mask0;
+            wire [7:0] mask1;
+            wire [1:0] west_slots;
+            wire [1:0] east_slots;
+            wire [1:0] above_slots;
+            wire [2:0] has;
+
+            // slot routing
+            assign kind       = ingress_data[63];
+            assign slot_valid = {ingress_data[53] & ~kind, ingress_data[26]};
+            assign mask0      = ingress_data[25:18];
+            assign mask1      = ingress_data[52:45];
+
+            assign west_slots  = slot_valid & {mask1[WEST], mask0[WEST]};
+            assign east_slots  = slot_valid & {mask1[EAST], mask0[EAST]};
+            assign above_slots = slot_valid & {|(mask1 & ABOVE), |(mask0 & ABOVE)};
+            assign has         = {|above_slots, |east_slots, |west_slots};
+
+            // Copies sent upward always have a slot for some station.
+            assign buffer_in       = {has, above_slots, east_slots, west_slots, ingress_data};
+            assign buffer_in_valid = ingress_valid;
+
+            assign head_flit  = head[63:0];
+            assign head_west  = head[65:64];
+            assign head_east  = head[67:66];
+            assign head_above = head[69:68];
+            assign head_has   = head[72:70];
         end
     endgenerate
 
     skid_buffer #(
-        .WIDTH     (73),
+        .WIDTH     (WIDTH),
         .PORT_SIDE (INDEX == 0)
     ) u_buffer (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .in_valid  (keep),
+        .in_valid  (buffer_in_valid),
         .in_ready  (ingress_ready),
-        .in_data   ({has, above_slots, east_slots, west_slots, flit}),
+        .in_data   (buffer_in),
         .out_valid (head_valid),
         .out_ready (release_head),
         .out_data  (head)
     );
-
-    assign head_flit  = head[63:0];
-    assign head_west  = head[65:64];
-    assign head_east  = head[67:66];
-    assign head_above = head[69:68];
-    assign head_has   = head[72:70];
 
     // copies
     assign send = {3{head_valid & rst_n}} & head_has & ~delivered;
