@@ -50,7 +50,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Repair on the routed top, before fill
 # The routing stage keeps only its own variables, so the hook gets its values under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
-export ROUTED_HOLD_MARGIN = 6
+# Every event input of station 0 reaches its registers through at most two gates, so the hold
+# buffers of one port path delay no longer path, and the port paths balance at about 22 ps of
+# setup at SS and hold at FF. The repair's hold margin is set near that balance; the routed
+# repair reads hold about 5 ps better than sign-off does.
+export ROUTED_HOLD_MARGIN = 20
 export ROUTED_SETUP_MARGIN = 20
 export ROUTED_KEPT_SETUP_MARGIN = 12
 export ROUTED_RCX_RULES = $(RCX_RULES)
