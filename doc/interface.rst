@@ -132,7 +132,10 @@ Delivery rules of the spine:
   core's mask bit is set in the slot. A copy with no valid slot is not
   delivered, so a core never sees an empty spike flit.
 * A spike flit with no valid slot, or whose valid slots have an empty mask,
-  is taken at the ingress port and dropped.
+  is taken at the ingress port and dropped. Like an end flit that is
+  dropped, it holds an entry of the port's two-entry buffer for at least one
+  cycle, so while the spine is stalled it counts against ``ingress_ready``
+  as any other flit does.
 * The core ignores the mask field. A core never takes a spike from a slot
   whose valid bit is clear.
 * Flits meant for one core reach it in the order in which they entered the

@@ -368,19 +368,28 @@ Each hop is registered in both directions through a two-entry skid buffer
 with a registered ready, so no ready signal crosses more than one hop. The
 skid buffers' data registers sit behind clock gates and are written on every
 handover. Unlike other wide data registers, they reset to 0. The exception is
-``u_station0``, whose port-side entries take the ports' late valid and ready.
-Its two ingress entries load whenever they are free, whatever the port holds,
-and its egress output register holds its flit through a multiplexer, so that
-no port reaches a clock gate's enable. The gate's clock runs one or two
-buffers ahead of its registers, and the ingress paths into those enables were
-the top's worst setup paths at SS.
+``u_station0``, whose registers take the cluster's event inputs with no logic
+in front of them. Its two ingress entries take the port's bits as they are
+and load whenever they are free, whatever the port holds, and the slot tags
+are decoded from the head entry. On the egress side it has two output
+registers, written in turn and sent in turn, each holding its flit through a
+multiplexer, so ``egress_ready`` only clears a valid bit and moves the read
+pointer. Every event input thus reaches one or two registers through at most
+two gates, and none reaches a clock gate's enable. The reasons are timing
+ones (section RTL freeze). A gate's clock runs one or two buffers ahead of its
+registers, and a port bit that fed both a data register and deeper logic got
+hold buffers for the short path that also delayed the long one.
 
 Ingress fork
 ~~~~~~~~~~~~
 
 ``u_station0`` takes and drops a spike flit whose valid slots name no core,
 and an end flit whose slot 0 is invalid or has an empty mask. It clears all
-27 bits of slot 1 of an end flit.
+27 bits of slot 1 of an end flit. Both happen at the head of its buffer, so
+such a flit takes a buffer entry like any other and leaves the head, without a
+copy, at the edge after it got there. While the head waits on a core or on
+``u_station1``, flits with no destination queue behind it and can make
+``ingress_ready`` fall earlier than it would for flits that carry spikes.
 
 Each station delivers a flit to each of its two cores whose mask bit is set in
 a valid slot, and forwards it upward while any higher mask bit is set. A copy
@@ -420,6 +429,13 @@ cores alternate 1:1 wherever they sit. If only ``u_core0`` and ``u_core7``
 sweep, for example, ``u_station0`` receives a count of one and alternates
 between them. The count lags by one cycle for each station, so the shares
 hold once the traffic has settled.
+
+``u_station0`` merges into two output registers in turn. Its merge grants only
+while the register next in turn was free at the start of the cycle, and the
+register in turn for sending drives ``egress_valid`` and ``egress_data``
+through a multiplexer. With ``egress_ready`` high a flit leaves every cycle,
+and when the router holds it low, station 0 holds two flits before its merge
+stops granting.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -502,7 +518,8 @@ A flit that is valid at ``ingress_data`` in cycle 0 is in ``u_station0`` at
 edge 1, in ``u_station1`` to ``u_station3`` at edges 2 to 4 and in the input
 register of ``u_core6`` or ``u_core7`` at edge 5. On the way out, a flit in the
 output register of ``u_core7`` at edge 0 is in ``u_station3`` at edge 1 and in
-``u_station0`` at edge 4, whose register drives ``egress_data``. The top bench
+one of the two output registers of ``u_station0`` at edge 4, which drives
+``egress_data``. The top bench
 measured 5 cycles on ingress, k/2 + 1 cycles on egress from ``u_core(k)`` and
 18 ring cycles on the ring. The specification's bound is 6 cycles each way,
 which leaves one spare cycle on ingress and two on egress.
@@ -1140,8 +1157,8 @@ gate-level simulation from every start, coverage (794 of 794 lines and 327 of
 then on. A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.
 
-The top's RTL changed once since, at commit ced5766, which is the freeze now.
-The core's RTL is unchanged.
+The top's RTL changed twice since, at commit ced5766 and at commit 2b58d1b,
+which is the freeze now. The core's RTL is unchanged.
 
 * Station 0's ingress entries load whenever they are free, and its egress
   output register holds through a multiplexer instead of a clock gate. The
@@ -1175,3 +1192,21 @@ It showed that a ring reset of 4 ``ring_clk`` periods is too short for the
 core when the ring clock is that fast, so the interface's minimum for
 ``ring_rst_n`` is now 4 ``ring_clk`` periods and 16 ``clk`` periods, whichever
 is longer. The RTL did not change (``runs/mutants.rst``).
+
+The second change, at commit 2b58d1b after release 1.0, moved the logic of
+``u_station0`` from in front of its port registers to behind them (section Top
+level and spine). The reason was the sign-off timing report of the top at
+release 1.0 (run top-r4), whose margins were +2.8 ps of setup at SS and +0.4 ps
+of hold at FF, both on event-port paths into ``u_station0``, against +10.9 and
++9.9 ps in the core. ``make port-window`` on that layout showed that every one
+of the 218 port endpoints carried 67 to 244 ps of hold buffers at SS on its
+worst setup path, because the buffers that a port bit's short path to a data
+register needed sat on the stem that it shared with the slot logic or with the
+select of 70 registers. No trade of those buffers could bring both slacks
+above 3.1 ps (``runs/top_clock_tree.rst``). After the change the same report
+gives a balanced margin of at least 22 ps on every port endpoint, and the
+top's sign-off slack is +20.5 ps of setup and +15.2 ps of hold
+(``runs/top_port_paths.rst``). The change was reviewed before it was made
+(*Kasai-NC design review*, rows P1 to P3), the latencies stay at 5 and 4
+cycles, and the interface changed only in that a flit with no destination now
+holds a buffer entry while the spine is stalled.
