@@ -28,3 +28,7 @@ top-rel,2026-12-24,074f09b,kasai_nc,whole sign-off with --release on the layout 
 core-r5,2026-12-24,93b6acd,neuron_core,GDS; whole sign-off PASS in the second closing run (layout equal to core-r4),10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),closing.rst
 top-r4,2026-12-24,93b6acd,kasai_nc,GDS on core-r5's routed views; whole sign-off PASS in the second closing run (layout equal to top-r3),2.8,0,0.4,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
 flat-r7,2026-12-24,93b6acd,kasai_nc flat with eight routed cores (layouts of core-r5 and top-r4; sign-off's parasitics),flat timing (func and shift at SS and FF) in the second closing run,2.8,0.0,0.4,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
+top-t10,2026-12-24,2b58d1b (hold margin 6),kasai_nc,GDS; sign-off slack and clocks only,18.9,0,6.2,not measured,not checked,255922 (die 230.904 x 1108.350),top_port_paths.rst
+top-t11,2026-12-24,2b58d1b (hold margin 16),kasai_nc,GDS; sign-off slack and clocks only,21.0,0,10.9,not measured,not checked,255922 (die 230.904 x 1108.350),top_port_paths.rst
+top-t12,2026-12-24,49e04c3,kasai_nc,GDS; sign-off slack and clocks only,20.5,0,15.2,not measured,not checked,255922 (die 230.904 x 1108.350),top_port_paths.rst
+flat-t12,2026-12-24,49e04c3,kasai_nc flat with eight routed cores (layouts of top-t12 and the unchanged core; parasitics of slack-only runs),flat timing (func and shift at SS and FF),12.9,0.0,9.9,not applicable,not applicable,255922 (die 230.904 x 1108.350),top_port_paths.rst
