@@ -229,3 +229,24 @@ outputs only with a ring reset shorter than the interface's minimum.
 The run reaches both ``core_control`` lines that the core's coverage
 exclusion listed, so that exclusion is gone, and one of the ring node's
 (a read whose answer missed its first data byte).
+
+Station 0's port registers
+--------------------------
+
+After the change to ``u_station0`` (commit 2b58d1b, ``runs/top_port_paths.rst``)
+the sign-off command's mutant check on the top (``-j 3``, 924 s) drew a new set
+of mutants, since the draw follows the synthesized design:
+
+========  ===========  =======================
+Draw      Caught       Survivors
+========  ===========  =======================
+all       29 of 30     13
+control   20 of 20     none
+========  ===========  =======================
+
+Survivor 13 is the bank arbiter's ``masked[0]`` stuck at 0 in ``u_core1``'s
+bank 3, the mutant answered in the list above under its earlier number. Of the
+draw's mutants in the changed files, the command judged one equivalent (number
+3, the kind bit of station 0's head stuck at 0 where it clears slot 1's valid
+bit, which station 0 has already cleared in every end flit that it sends up).
+Coverage of the top passed with the same exclusions, and the bench its ten runs.
