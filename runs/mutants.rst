@@ -247,6 +247,7 @@ control   20 of 20     none
 Survivor 13 is the bank arbiter's ``masked[0]`` stuck at 0 in ``u_core1``'s
 bank 3, the mutant answered in the list above under its earlier number. Of the
 draw's mutants in the changed files, the command judged one equivalent (number
-3, the kind bit of station 0's head stuck at 0 where it clears slot 1's valid
-bit, which station 0 has already cleared in every end flit that it sends up).
+3, the kind bit stuck at 0 where ``u_station1`` clears slot 1's valid bit of
+an end flit, a bit that station 0 has already cleared in every end flit that
+it sends up).
 Coverage of the top passed with the same exclusions, and the bench its ten runs.
