@@ -197,3 +197,8 @@ paths above. Setup allows 290 ps of data delay at SS (``egress_ready`` to
 (250 - 2.45 x 80) / 3.45 = 16 ps. These bounds come from the paths of the
 unchanged layout, and any of the changes alters the paths themselves, so
 they are estimates.
+
+After release 1.0 the first of these, registers at station 0's event inputs
+with no logic in front of them, was made without an added cycle, and the top's
+margins rose to +20.5 ps of setup and +15.2 ps of hold
+(``runs/top_port_paths.rst``).
