@@ -73,18 +73,26 @@ Runs
 
 Each run is the same RTL (commit 2b58d1b) and differs only in the routed
 hold margin (``ROUTED_HOLD_MARGIN``). The balance column is the least
-balanced margin of ``make port-window`` over all event-port endpoints, and
-mean SS is sign-off's clock latency figure.
+balanced margin of ``make port-window`` over all event-port endpoints, mean SS
+is sign-off's clock latency figure, and port skew is the largest of SS, TT and
+FF on ``clk`` in ``func``, whose limit is 34 ps.
 
 ======  =================  ==========  =========  ===========  ==========  ========
 Run     Change             Setup SS    Hold FF    Port skew    Mean SS     Balance
 ======  =================  ==========  =========  ===========  ==========  ========
 top-r4  release 1.0        +2.8 ps     +0.4 ps    20.9 ps      724 ps      3.1 ps
-top-t10 new station 0,     +18.9 ps    +6.2 ps    22.7 ps      700 ps      24.3 ps
+top-t10 new station 0,     +18.9 ps    +6.2 ps    9.2 ps       700 ps      24.3 ps
         hold margin 6
-top-t11 hold margin 16     +21.0 ps    +10.9 ps   22.7 ps      700 ps      not run
-top-t12 hold margin 20     +20.5 ps    +15.2 ps   22.7 ps      700 ps      22.3 ps
+top-t11 hold margin 16     +21.0 ps    +10.9 ps   9.2 ps       700 ps      not run
+top-t12 hold margin 20     +20.5 ps    +15.2 ps   9.2 ps       700 ps      22.3 ps
 ======  =================  ==========  =========  ===========  ==========  ========
+
+Port skew fell because ``egress_ready`` no longer reaches the merge's turn and
+run registers, which were the latest port registers of top-r4
+(``u_station0.u_merge.run[2]``, 20.9 ps after the mean at SS). The 262 port
+registers of ``clk`` now lie within 9.2 ps of the mean. In ``shift`` mode,
+whose port limit is 500 ps, the scan path's registers in ``u_station3`` give
+22.7 ps, which is sign-off's ``port_skew_ns`` figure.
 
 In top-t10 the worst hold paths sat exactly at the repair's margin of 6 ps,
 on ``ingress_data`` to station 0's entries and on the ring and scan inputs,
