@@ -572,9 +572,10 @@ register picked on the placement's estimates lay 27 ps before the routed mean,
 so the repairs saw the port paths 27 ps better in setup than sign-off did. The
 flow therefore routes twice. The register is picked on the first, unrepaired
 routes, and the second run, whose routes are the same, repairs against it.
-On run top-r3 (the closing run, commit 074f09b) the mean clock arrival at the top's registers is
-724 ps at SS, 582 ps at TT and 503 ps at FF, and port skew is at most 20.9 ps
-against a limit of 34 ps. The run record is ``runs/top_clock_tree.rst``.
+On run top-r5 (the closing run of commit e895b6d) the mean clock arrival at
+the top's registers is 700 ps at SS, 560 ps at TT and 481 ps at FF, and port
+skew on ``clk`` in ``func`` is at most 9.2 ps against a limit of 34 ps. The
+run records are ``runs/top_clock_tree.rst`` and ``runs/top_port_paths.rst``.
 
 Wide register groups whose load follows a stage valid sit behind clock gates
 (``ICGx1_ASAP7_75t_R``, behind a wrapper). The gate takes ``scan_en`` on its

@@ -1,6 +1,72 @@
 Closing run
 ===========
 
+Closing run at commit e895b6d
+-----------------------------
+
+After release 1.0, ``u_station0`` was changed so that its registers take the
+cluster's event inputs with no logic in front of them (commit 2b58d1b), and
+the top's routed hold repair aims at 20 ps (commit 49e04c3), as recorded in
+``runs/top_port_paths.rst``. ``make signoff SIGNOFF_FLAGS=--record`` ran from
+a clean clone of commit e895b6d into an empty build folder, on 2026-12-24 from
+20:28 to 22:40, 132 minutes on 15 cores, with a dry run of ``.ci/run`` on
+commit b53a4d9 beside it for its first 25 minutes (exit 0). The whole runs are
+core-r6 and top-r5, and flat timing is flat-r8. The core's routed DEF is byte
+for byte that of core-r5, and the top's that of top-t12. ``runs/signoff.csv``
+is the file that the two whole runs wrote. The driver's summary::
+
+    PASS  flow                   both levels to GDS, placed views and routed core views
+    PASS  signoff neuron_core    SIGNOFF PASS, 28 passed
+    PASS  signoff kasai_nc       SIGNOFF PASS, 29 passed
+    PASS  flat timing            4 runs, setup +12.9 ps (func SS), hold +9.9 ps (func FF)
+    PASS  figures                21 passed, 0 failed, SLVT 8.8% / 20.1%, port skew clk at most 16.7 ps
+    PASS  layout neuron_core     15 checks ok
+    PASS  layout kasai_nc        35 checks pass
+    PASS  four-state neuron_core reset_min, no control output unknown
+    PASS  four-state kasai_nc    reset_min BENCH PASS, 4 s
+    PASS  scan shift neuron_core 2 of 2 chains shift
+    PASS  scan shift kasai_nc    18 of 18 chains shift
+    PASS  flat latency           ingress 5 cycles (bound 6), egress 4 (bound 6)
+    SIGN-OFF PASS: 12 of 12 items pass, 132 min (logs in build/signoff_all)
+
+    SIGNOFF PASS neuron_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kasai_nc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Before and after, against the second closing run (core-r5, top-r4, flat-r7):
+
+=============================================  ====================  ====================
+Figure                                         core-r5, top-r4,      core-r6, top-r5,
+                                               flat-r7               flat-r8
+=============================================  ====================  ====================
+top setup at SS, worst mode                    +2.8 ps               +20.5 ps
+top hold at FF, worst mode                     +0.4 ps               +15.2 ps
+top port skew, ``clk`` in ``func``             20.9 ps               9.2 ps
+top mean clock arrival, SS / TT / FF           724 / 582 / 503 ps    700 / 560 / 481 ps
+worst setup path of the top                    ``egress_ready`` to   ``ingress_data[23]``
+                                               station 0's           to station 0's
+                                               ``main_data[35]``     ``head_data[23]``
+worst hold path of the top                     ``ingress_data[23]``  ``ingress_data[6]``
+                                               to station 0's        to station 0's
+                                               ``head_data[23]``     ``head_data[6]``
+flat setup (func SS), top and boundary         +2.8 ps               +20.5 ps
+flat hold (func FF), top and boundary          +0.4 ps               +15.2 ps
+flat setup and hold, whole design              +2.8 / +0.4 ps        +12.9 / +9.9 ps (in
+                                                                     the cores)
+core setup / hold                              +10.9 / +9.9 ps       +10.9 / +9.9 ps
+top IR drop, VDD / VSS                         1.435% / 1.419%       1.436% / 1.419%
+cluster power at the workload (estimate)       1,078.8 mW            1,078.9 mW
+top cells, synthesized / placed                7,004 / 12,030        6,963 / 12,070
+top SLVT share                                 18.0%                 20.1%
+top mutants, all / control                     29 of 30 / 20 of 20   29 of 30 / 20 of 20
+latency, ingress / egress                      5 / 4 cycles          5 / 4 cycles
+=============================================  ====================  ====================
+
+The core's figures are those of core-r5 throughout, and the top's coverage,
+crossings, LVS, DRC and gate-level simulation pass as before. The flat figures of the whole design now sit
+inside the cores, where flat timing reads them equal to or better than the
+core's own sign-off. The core's whole run took 31 minutes and the top's 66,
+and the top's scan shift 46 minutes, beside the dry run of ``.ci/run``.
+
 Closing run at commit 93b6acd
 -----------------------------
 

@@ -32,3 +32,6 @@ top-t10,2026-12-24,2b58d1b (hold margin 6),kasai_nc,GDS; sign-off slack and cloc
 top-t11,2026-12-24,2b58d1b (hold margin 16),kasai_nc,GDS; sign-off slack and clocks only,21.0,0,10.9,not measured,not checked,255922 (die 230.904 x 1108.350),top_port_paths.rst
 top-t12,2026-12-24,49e04c3,kasai_nc,GDS; sign-off slack and clocks only,20.5,0,15.2,not measured,not checked,255922 (die 230.904 x 1108.350),top_port_paths.rst
 flat-t12,2026-12-24,49e04c3,kasai_nc flat with eight routed cores (layouts of top-t12 and the unchanged core; parasitics of slack-only runs),flat timing (func and shift at SS and FF),12.9,0.0,9.9,not applicable,not applicable,255922 (die 230.904 x 1108.350),top_port_paths.rst
+core-r6,2026-12-24,e895b6d,neuron_core,GDS; whole sign-off PASS in the third closing run (layout equal to core-r5),10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),closing.rst
+top-r5,2026-12-24,e895b6d,kasai_nc,GDS on core-r6's routed views; whole sign-off PASS in the third closing run (layout equal to top-t12),20.5,0,15.2,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
+flat-r8,2026-12-24,e895b6d,kasai_nc flat with eight routed cores (layouts of core-r6 and top-r5; sign-off's parasitics),flat timing (func and shift at SS and FF) in the third closing run,12.9,0.0,9.9,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst

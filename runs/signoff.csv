@@ -1,19 +1,19 @@
 name,figure,value
 kasai_nc,bench_egress_latency_cycles,4
 kasai_nc,bench_ingress_latency_cycles,5
-kasai_nc,cell_area_um2,1595.39
+kasai_nc,cell_area_um2,1615.54
 kasai_nc,core_area_um2,254716
 kasai_nc,die_area_um2,255922
-kasai_nc,excepted_endpoints,1040
+kasai_nc,excepted_endpoints,1146
 kasai_nc,exceptions,8
-kasai_nc,hold_slack_ns,0.000421
+kasai_nc,hold_slack_ns,0.015212
 kasai_nc,max_delays_ns,8
 kasai_nc,period_ns,0.68
-kasai_nc,power_mw,1078.76
-kasai_nc,setup_slack_ns,0.002824
-kasai_nc,synth_cells,7004
-kasai_nc,timed_endpoints,7672
-kasai_nc,wire_length_um,301468
+kasai_nc,power_mw,1078.88
+kasai_nc,setup_slack_ns,0.020511
+kasai_nc,synth_cells,6963
+kasai_nc,timed_endpoints,7884
+kasai_nc,wire_length_um,323142
 neuron_core,bench_dense_updates_per_cycle,8
 neuron_core,bench_lanes,8
 neuron_core,bench_random_updates_per_cycle,6
