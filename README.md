@@ -13,23 +13,27 @@ memories and thresholds.
 <img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="360">
 
 **Signed off: SIGNOFF PASS at both levels** in one clean-checkout `make signoff`
-of commit 93b6acd, with every own check passing, as at commit 074f09b before it
-([runs/closing.rst](runs/closing.rst)). Since release 1.0 only the benches (a
-tenth run each), coverage exclusions, the interface's minimum ring reset and
-documents changed.
+of commit e895b6d, with every own check passing ([runs/closing.rst](runs/closing.rst)).
+Since release 1.0 the registers of `u_station0` take the cluster's event
+inputs with no logic in front of them (RTL freeze at commit 2b58d1b), which
+raised the top's margins from +2.8 ps of setup and +0.4 ps of hold to +20.5
+and +15.2 ps ([runs/top_port_paths.rst](runs/top_port_paths.rst)). The
+latencies, the benches and the core are unchanged.
 **Release 1.0** is commit 663d824 ([doc/release.rst](doc/release.rst)), and
-`signoff run --release` passed at both levels on the build of the closing run
-of 074f09b ([runs/release.rst](runs/release.rst)). The release runs were not
-repeated on the build of 93b6acd, whose routed layouts are the same.
+`signoff run --release` passed at both levels on the build of its closing run
+([runs/release.rst](runs/release.rst)). Its RTL and layouts are rebuilt from
+its own checkout, in a folder of its own:
+
+    git worktree add ../kasai-nc-1.0 663d824
+    cd ../kasai-nc-1.0 && make signoff
 
 ## Targets and results
 
 Every figure below is from the closing run: `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 93b6acd into an empty build folder
-([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r5
-and top-r4 and its flat timing is flat-r7 ([runs/runs.csv](runs/runs.csv)); the
-layouts and every figure but the top's mutants equal those of core-r4, top-r3
-and flat-r5 at commit 074f09b, from which release 1.0 took its figures.
+from a clean checkout of commit e895b6d into an empty build folder
+([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r6
+and top-r5 and its flat timing is flat-r8 ([runs/runs.csv](runs/runs.csv)).
+The core's layout and figures equal those of core-r5 at release 1.0.
 Slack is the sign-off command's, from the routed layout with extracted
 parasitics and 5% OCV, worst of the `func` and `shift` modes at SS, TT and FF.
 Figures that rest on the SRAMs' typical-only views (every path through a
@@ -37,25 +41,25 @@ macro, power and IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +2.8 ps | core-r5, top-r4 |
-| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +0.4 ps (FF) | core-r5, top-r4 |
-| flat timing across both levels | >= 0 | setup +2.8 ps (func SS), hold +0.4 ps (func FF) | flat-r7 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +20.5 ps | core-r6, top-r5 |
+| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +15.2 ps (FF) | core-r6, top-r5 |
+| flat timing across both levels | >= 0 | setup +12.9 ps (func SS), hold +9.9 ps (func FF), both inside the cores; top and boundary +20.5 / +15.2 ps | flat-r8 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
 | ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and flat routed netlist |
 | egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and flat routed netlist |
-| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r5) |
-| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r5) |
-| SLVT share of cells | <= 32% | core 8.8%, top 18.0% (routed) | closing run, figures |
+| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r6) |
+| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r6) |
+| SLVT share of cells | <= 32% | core 8.8%, top 20.1% (routed) | closing run, figures |
 | core utilization at the floorplan | 60% | 60.0% | closing run, figures |
 | channels between pairs | <= 12 um | 11.07 um | closing run, figures |
-| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 20.9 ps | core-r5, top-r4 (sign-off clocks) |
-| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.435% / 1.419% (VDD / VSS), estimates | core-r5, top-r4 |
-| router DRC and LVS | 0 | 0 at both levels | core-r5, top-r4 |
-| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r5 |
-| cells, top (estimate 28,000) | | 7,004 synthesized, 12,030 placed | top-r4 |
-| cells, cluster (about 300,000 as placed) | | 273,980 synthesized, 346,966 placed | core-r5, top-r4 |
-| power at the workload | | core 134.3 mW, cluster 1,078.8 mW, estimates | core-r5, top-r4 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 20 | core-r5, top-r4 |
-| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r5, top-r4 |
+| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 9.2 ps | core-r6, top-r5 (sign-off clocks, func) |
+| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.436% / 1.419% (VDD / VSS), estimates | core-r6, top-r5 |
+| router DRC and LVS | 0 | 0 at both levels | core-r6, top-r5 |
+| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r6 |
+| cells, top (estimate 28,000) | | 6,963 synthesized, 12,070 placed | top-r5 |
+| cells, cluster (about 300,000 as placed) | | 273,939 synthesized, 347,006 placed | core-r6, top-r5 |
+| power at the workload | | core 134.3 mW, cluster 1,078.9 mW, estimates | core-r6, top-r5 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 20 | core-r6, top-r5 |
+| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r6, top-r5 |
 | scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 | closing run |
 
 The top holds only the spine, since the cores are hardened, so it has a
@@ -68,7 +72,7 @@ power estimates, with the macros' own Liberty clock-pin power on top.
 ## Status
 
 Closed: the RTL of both levels at full size with `LANES = 8`, frozen at
-commit ced5766 (the specification's section on RTL freeze); both benches,
+commit 2b58d1b (the specification's section on RTL freeze); both benches,
 mutants and coverage at both levels; the Murphi models of the scatter-add
 pipeline and the spine; both levels synthesized, placed on the designed
 floorplan, clock-tree built, routed without router violations and written to
@@ -80,14 +84,13 @@ read-back check ([runs/handoff.rst](runs/handoff.rst)).
 
 Open:
 
-* The top's margins (+2.8 ps setup at SS, +0.4 ps hold at FF) are below the
-  aim of about 10 ps that the core keeps. Both sit on the ingress port paths,
-  whose window the 270 ps input delay and the derates on the clock insertion
-  set. Every port path carries 67 to 244 ps of hold buffers at SS, and
-  trading them between setup and hold would balance the worst endpoint at
-  3.1 ps, or at 5.7 ps with the buffers moved to the short branches; a port
-  register ahead of the slot logic would balance at about 16 ps (estimates,
-  [runs/top_clock_tree.rst](runs/top_clock_tree.rst)).
+* The top's port paths now balance at about 22 ps between setup at SS and
+  hold at FF ([runs/top_port_paths.rst](runs/top_port_paths.rst)). Less clock
+  insertion at the top would widen that window further and was not tried.
+* Station 0 now takes a flit with no destination into its buffer before it
+  drops it, so while the spine is stalled such flits count against
+  `ingress_ready` (review row P2 in
+  [doc/design_review.rst](doc/design_review.rst)). No bench run times this.
 * The SRAMs are the kit's fakeram views with a typical timing view only, so
   paths through them, power and IR drop are estimates. ASAP7's extraction
   rules hold one RC corner.
@@ -140,11 +143,14 @@ redone when the content of its inputs changes.
     make signoff SIGNOFF_FLAGS=--record
 
 builds both levels to GDS, then runs two lanes side by side. One runs the
-whole `signoff run` of the core (`-j 4`, 31 minutes in the closing run) and
-of the top (`-j 6`, 58 minutes), then `flat-timing` and `figures-routed`. The
-other runs the project's own checks: the layout checks, the four-state runs,
-scan shift of the core and of the top, and `flat-latency`. The closing run
-took 121 minutes on 15 cores. `SIGNOFF_FLAGS` goes to both whole runs
+whole `signoff run` of the core (`-j 4`) and of the top (`-j 6`), then
+`flat-timing` and `figures-routed`. The other runs the project's own checks:
+the layout checks, the four-state runs, scan shift of the core and of the top,
+and `flat-latency`. Run times are those of one machine with 15 cores and
+depend on the machine and on what else runs on it. In the closing run of
+commit e895b6d the core's whole run took 31 minutes, the top's 66 and the
+whole command 132, beside a run of `.ci/run`, and the closing run of commit
+93b6acd took 121 minutes. `SIGNOFF_FLAGS` goes to both whole runs
 (`--record`). The command refuses `--record` and `--release` together, so the
 release runs are whole runs of their own, one level at a time
 ([runs/release.rst](runs/release.rst)).
