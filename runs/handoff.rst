@@ -11,8 +11,58 @@ parasitics of the corner. The check then reads every view of a level back,
 once for each mode, and compares the top's south-edge ports with flat timing.
 *Kasai-NC integration notes*, section Hand-off views, gives what it judges.
 
-Closing run's layouts
----------------------
+Layouts of release 1.1
+----------------------
+
+``make handoff`` ran in the clone of the closing run of commit e895b6d, on its
+layouts and sign-off runs (core-r6 and top-r5) and its flat timing (flat-r8),
+and both levels pass::
+
+    hand-off neuron_core: every view read back, ports and arcs complete
+    hand-off kasai_nc: every view read back, ports and arcs complete
+
+=========================  ==========  ================================  ======================
+Ports                      Rows        view - (flat - wire), ps          wire, ps
+=========================  ==========  ================================  ======================
+inputs, setup              66          -2.5 to +3.4                      not taken off
+outputs, clock-to-output   66          -8.5 to -3.7                      2.6 to 5.7
+=========================  ==========  ================================  ======================
+
+Some rows, in ps::
+
+    port               kind     view ps  flat ps  wire ps  diff ps  flat endpoint
+    egress_data[0]     output    1044.2   1053.9      4.6     -5.1  u_station0.u_merge.g_port_pair.read_q$_SDFF_PP0_/QN
+    egress_valid       output    1034.5   1043.5      2.7     -6.3  u_station0.u_merge.g_port_pair.read_q$_SDFF_PP0_/QN
+    ingress_ready      output    1052.5   1065.7      4.7     -8.5  u_rst_sync/stage4_q$_DFF_P_/QN
+    egress_ready       setup     -381.0   -383.0      0.0      2.0  u_station0.u_merge.g_port_pair.out_valid[0]$_SDFF_PP0_/D
+    ingress_valid      setup     -409.4   -410.9      0.0      1.5  u_station0.u_fork.u_buffer.head_valid$_SDFF_PP0_/D
+
+The egress outputs now come through station 0's multiplexer of its two output
+registers, whose select ``read_q`` starts their longest paths, about 100 ps
+later than the single output register of release 1.0. Flat timing still gives
+the egress port +79.6 ps of setup at SS. Slack of the read-back sessions, all
+three corners loaded, in ps (the core's figures are estimates):
+
+======  ======  ==================  ==================
+Mode    Corner  core setup / hold   top setup / hold
+======  ======  ==================  ==================
+func    SS      11.9 / 21.6         20.4 / 39.2
+func    TT      83.0 / 14.2         130.5 / 26.8
+func    FF      118.4 / 9.9         192.0 / 15.3
+shift   SS      127.3 / 27.1        1632.4 / 47.2
+shift   TT      297.7 / 15.9        1755.2 / 29.5
+shift   FF      389.5 / 10.5        1819.6 / 17.3
+======  ======  ==================  ==================
+
+These agree with sign-off's single-corner figures (+20.5 and +15.2 ps at the
+top) to within 0.1 ps. ``make handoff-damaged`` failed the check on all three
+damaged copies of the top's views, and so passed: a removed setup arc (``no
+setup_rising arc of ingress_data[5] from clk``), a removed port
+(``egress_valid``) and the SS view under the FF view's name (372 clock-to-output
+tables not below TT and SS).
+
+Closing run's layouts (release 1.0)
+-----------------------------------
 
 The hand-off views of the final design come from the layouts and sign-off runs
 of the closing run (core-r4 and top-r3, ``runs/closing.rst``) and the flat
