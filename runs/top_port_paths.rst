@@ -43,20 +43,25 @@ Three ways to widen the window
 
 We estimated each way with the flow's own figures before routing any.
 
-=======================================  =============================================  ==========
-Change                                   Estimate                                       Tried
-=======================================  =============================================  ==========
-registers with no logic in front at      every port path a port net, an input buffer    yes
-station 0                                and one or two gates (40 ps at SS, 17 ps at
-                                         FF); balance at about (250 - 2.45 x 80) /
-                                         3.45 = 16 ps
-hold buffers on the short branches only  at most 5.7 ps at the worst endpoint           no
-                                         (``runs/top_clock_tree.rst``)
-less clock insertion at the top          the derates take about 0.1 ps a picosecond     no
-                                         of insertion on each side; 100 ps less would
-                                         give about 10 ps of setup at SS and 5 ps of
-                                         hold at FF, and needs a new trunk
-=======================================  =============================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Change
+     - Estimate
+     - Tried
+   * - registers with no logic in front at station 0
+     - every port path a port net, an input buffer and one or two gates (40 ps
+       at SS, 17 ps at FF), balancing at about (250 - 2.45 x 80) / 3.45 = 16 ps
+     - yes
+   * - hold buffers on the short branches only
+     - at most 5.7 ps at the worst endpoint (``runs/top_clock_tree.rst``)
+     - no
+   * - less clock insertion at the top
+     - the derates take about 0.1 ps a picosecond of insertion on each side, so
+       100 ps less would give about 10 ps of setup at SS and 5 ps of hold at
+       FF; it needs a new trunk
+     - no
 
 The first change alone was estimated above the aim of 10 ps, so it was made
 first, with the other two kept in reserve. Its cost lies behind the port
@@ -77,15 +82,14 @@ balanced margin of ``make port-window`` over all event-port endpoints, mean SS
 is sign-off's clock latency figure, and port skew is the largest of SS, TT and
 FF on ``clk`` in ``func``, whose limit is 34 ps.
 
-======  =================  ==========  =========  ===========  ==========  ========
-Run     Change             Setup SS    Hold FF    Port skew    Mean SS     Balance
-======  =================  ==========  =========  ===========  ==========  ========
-top-r4  release 1.0        +2.8 ps     +0.4 ps    20.9 ps      724 ps      3.1 ps
-top-t10 new station 0,     +18.9 ps    +6.2 ps    9.2 ps       700 ps      24.3 ps
-        hold margin 6
-top-t11 hold margin 16     +21.0 ps    +10.9 ps   9.2 ps       700 ps      not run
-top-t12 hold margin 20     +20.5 ps    +15.2 ps   9.2 ps       700 ps      22.3 ps
-======  =================  ==========  =========  ===========  ==========  ========
+=======  =======================  ==========  =========  ===========  ==========  ========
+Run      Change                   Setup SS    Hold FF    Port skew    Mean SS     Balance
+=======  =======================  ==========  =========  ===========  ==========  ========
+top-r4   release 1.0              +2.8 ps     +0.4 ps    20.9 ps      724 ps      3.1 ps
+top-t10  station 0, margin 6      +18.9 ps    +6.2 ps    9.2 ps       700 ps      24.3 ps
+top-t11  hold margin 16           +21.0 ps    +10.9 ps   9.2 ps       700 ps      not run
+top-t12  hold margin 20           +20.5 ps    +15.2 ps   9.2 ps       700 ps      22.3 ps
+=======  =======================  ==========  =========  ===========  ==========  ========
 
 Port skew fell because ``egress_ready`` no longer reaches the merge's turn and
 run registers, which were the latest port registers of top-r4
