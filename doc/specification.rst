@@ -1210,4 +1210,10 @@ top's sign-off slack is +20.5 ps of setup and +15.2 ps of hold
 (``runs/top_port_paths.rst``). The change was reviewed before it was made
 (*Kasai-NC design review*, rows P1 to P3), the latencies stay at 5 and 4
 cycles, and the interface changed only in that a flit with no destination now
-holds a buffer entry while the spine is stalled.
+holds a buffer entry while the spine is stalled. In the closing run of commit
+e895b6d the cluster bench passes its ten runs in the two-state and four-state
+simulators, and sign-off's checks of the top pass for gate-level simulation
+(20 runs), coverage, equivalence, crossings, structure and LVS, as do scan
+shift through all 18 chains and both latency counts on the flat routed
+netlist. The mutant check catches 29 of 30 and 20 of 20, its one survivor the
+bank arbiter mutant answered in ``runs/mutants.rst``.
