@@ -1,5 +1,94 @@
-Kasai-NC release 1.0
-====================
+Kasai-NC releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that adds this section. It changes one unit of the
+top, ``u_station0``, whose registers now take the cluster's event inputs
+(``ingress_valid``, ``ingress_data`` and ``egress_ready``) with no logic in
+front of them. The ingress entries take the port's bits as they are and the
+slot tags are decoded from the head entry, and two output registers, written
+and sent in turn, drive the egress port, so ``egress_ready`` only clears a
+valid bit and moves the read pointer. The top's routed hold repair aims at the
+new balance of the port paths. The latencies (5 cycles in and 4 out), the
+interface, the benches and the core are unchanged, apart from one effect seen
+only under a stall: a flit with no destination now holds a buffer entry of
+station 0 until it reaches the head (*Kasai-NC interface*, section Ingress
+flit).
+
+Why
+~~~
+
+At release 1.0 the top signed off with +2.8 ps of setup at SS and +0.4 ps of
+hold at FF, both on the event-port paths into ``u_station0``. Each port bit
+fed a data register through one multiplexer and also the slot logic or the
+hold multiplexers of about 70 registers, and the hold buffers that its short
+branches needed delayed the long ones too, so no trade of buffers could bring
+both above 3.1 ps. With the change every event input reaches one or two
+registers through at most two gates. The record is ``runs/top_port_paths.rst``,
+and the change was reviewed before it was made (*Kasai-NC design review*, rows
+P1 to P3).
+
+Runs behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the closing run, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit e895b6d on 2026-12-24. It gave SIGNOFF PASS at
+both levels (runs core-r6 and top-r5) and passed every own check: flat timing
+(flat-r8), the figures that the command does not measure, the layout checks,
+the four-state runs, scan shift of both levels and both latency bounds on the
+flat routed netlist (``runs/closing.rst``). On the same build the sign-off
+command then ran with ``--release`` at each level, and both runs passed
+(``runs/release.rst``). ``make handoff`` built and read back the views of both
+levels from that build (``runs/handoff.rst``), and the bus plan's tables come
+from flat-r8. The views are those listed for release 1.0 below.
+
+=====================================  ==================  ==================  ==================
+Figure                                 ``neuron_core``     ``kasai_nc``, 1.0   ``kasai_nc``, 1.1
+=====================================  ==================  ==================  ==================
+setup slack at SS, worst mode          +10.9 ps            +2.8 ps             +20.5 ps
+hold slack, worst corner               +9.9 ps             +0.4 ps             +15.2 ps
+skew at the port registers (clk)       12.2 ps             20.9 ps             9.2 ps
+flat timing, top and boundary          not applicable      +2.8 / +0.4 ps      +20.5 / +15.2 ps
+static IR drop, VDD / VSS              0.391% / 0.371%     1.435% / 1.419%     1.436% / 1.419%
+power at the workload (estimate)       134.3 mW            1,078.8 mW          1,078.9 mW
+synthesized / placed cells             33,372 / 41,867     7,004 / 12,030      6,963 / 12,070
+SLVT share                             8.8%                18.0%               20.1%
+mutants caught, all / control          28/30, 19/20        29/30, 20/20        29/30, 20/20
+ingress / egress latency               5 / 4 cycles        5 / 4 cycles        5 / 4 cycles
+=====================================  ==================  ==================  ==================
+
+The core's figures are the same in both releases, and its layout is byte for
+byte that of release 1.0. Flat timing of the whole design gives +12.9 ps of
+setup and +9.9 ps of hold, both on paths inside the cores, where the core's
+own sign-off gives +10.9 and +9.9 ps.
+
+Open and unchecked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs are the kit's fakeram views with a typical timing view only.
+  Every path through a memory, the power and the IR drop are estimates.
+* ASAP7's extraction rules hold one RC corner, so SS and FF read the same
+  wire parasitics. Flat timing does not run TT.
+* The hand-off views drive each output as a lumped load and leave out the
+  port net's resistive delay, 2.6 to 5.7 ps at SS. Their hold arcs and their
+  TT and FF figures were not compared with flat timing.
+* The 270 ps outside the event ports and the bump plan are assumptions about
+  the chip, which has not been timed or analysed with the cluster in it.
+* Four mutants survive the benches (three in the core's draws, one in the
+  top's). Each is answered by reasoning from the RTL in ``runs/mutants.rst``,
+  none is proved equivalent.
+* No bench run times the ingress port while the spine is stalled and flits
+  with no destination arrive (review row P2).
+* Less clock insertion at the top, which would widen the port window further,
+  was estimated and not tried.
+
+Release 1.0 is rebuilt from its own commit, 663d824, with ``make signoff`` in
+a checkout of its own, as the README shows.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 663d824. It holds the full-size cluster, eight
 ``neuron_core`` partitions with 15 SRAM macros each and the ``kasai_nc`` top
@@ -7,7 +96,7 @@ with the event spine and the register ring, from RTL to GDS at both levels.
 Chip integration takes the views below, built from the checkout by ``make``.
 
 Views
------
+~~~~~
 
 ``make flow`` builds both levels to GDS, ``make signoff`` runs the sign-off of
 both levels, and ``make handoff`` then gathers and checks these views in
@@ -28,7 +117,7 @@ SDC                             ``neuron_core_func.sdc``,                   ``ka
 ==============================  ==========================================  ==========================================
 
 Runs behind the figures
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of this release come from the closing run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 074f09b on
@@ -64,7 +153,7 @@ The top's power and cell counts are for the top alone. Its power includes the
 eight cores as macros, so 1,078.8 mW is the cluster's.
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * The top's margins, +2.8 ps of setup at SS and +0.4 ps of hold at FF, are
   below the aim of about 10 ps that the core keeps. Both sit on the ingress

@@ -1,6 +1,33 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+After the closing run of commit e895b6d (``runs/closing.rst``), the sign-off
+command ran once more at each level with ``--release`` on that run's clone
+and build: the same layouts, the ``runs/signoff.csv`` that the closing run had
+just written, and an empty ``signoff/pending``. Each run had a folder of its
+own, the core first with ``-j 4`` and the top after it with ``-j 6``::
+
+    signoff run signoff/neuron_core.toml -j 4 --release --out build/signoff/neuron_core.release
+    signoff run signoff/kasai_nc.toml -j 6 --release --out build/signoff/kasai_nc.release
+
+Verdicts::
+
+    SIGNOFF PASS neuron_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kasai_nc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Against the closing run's whole runs, ``record`` passes at each level, and
+every other check gives the same figures: the core's setup +10.9 ps and hold
++9.9 ps, the top's setup +20.5 ps, hold +15.2 ps, IR drop 1.436% and power
+1,078.9 mW. The core's run took 38 minutes, beside the closing run's flat
+timing and the hand-off views, and the top's 64 minutes. The same checks are
+not applicable as for release 1.0 below.
+
+Release 1.0
+-----------
+
 After the closing run (``runs/closing.rst``), the sign-off command ran once
 more at each level with ``--release``, which applies the release bars and
 fails on any open item. Both runs used the closing run's clone of commit
@@ -17,7 +44,7 @@ run at a time.
     signoff run signoff/kasai_nc.toml -j 6 --release --out build/signoff/kasai_nc.release
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 

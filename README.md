@@ -19,10 +19,15 @@ inputs with no logic in front of them (RTL freeze at commit 2b58d1b), which
 raised the top's margins from +2.8 ps of setup and +0.4 ps of hold to +20.5
 and +15.2 ps ([runs/top_port_paths.rst](runs/top_port_paths.rst)). The
 latencies, the benches and the core are unchanged.
-**Release 1.0** is commit 663d824 ([doc/release.rst](doc/release.rst)), and
+**Release 1.1** is the commit that adds its section to
+[doc/release.rst](doc/release.rst): `signoff run --release` passed at both
+levels on the build of that closing run (core 29 checks, top 30), and the
+hand-off views of both levels read back ([runs/release.rst](runs/release.rst),
+[runs/handoff.rst](runs/handoff.rst)).
+**Release 1.0** is commit 663d824, and
 `signoff run --release` passed at both levels on the build of its closing run
 ([runs/release.rst](runs/release.rst)). Its RTL and layouts are rebuilt from
-its own checkout, in a folder of its own:
+its own checkout, in a folder of its own (not rerun since release 1.1):
 
     git worktree add ../kasai-nc-1.0 663d824
     cd ../kasai-nc-1.0 && make signoff
