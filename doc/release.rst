@@ -4,7 +4,7 @@ Kasai-NC releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds this section. It changes one unit of the
+Release 1.1 is commit c2b1dec. It changes one unit of the
 top, ``u_station0``, whose registers now take the cluster's event inputs
 (``ingress_valid``, ``ingress_data`` and ``egress_ready``) with no logic in
 front of them. The ingress entries take the port's bits as they are and the

@@ -19,8 +19,8 @@ inputs with no logic in front of them (RTL freeze at commit 2b58d1b), which
 raised the top's margins from +2.8 ps of setup and +0.4 ps of hold to +20.5
 and +15.2 ps ([runs/top_port_paths.rst](runs/top_port_paths.rst)). The
 latencies, the benches and the core are unchanged.
-**Release 1.1** is the commit that adds its section to
-[doc/release.rst](doc/release.rst): `signoff run --release` passed at both
+**Release 1.1** is commit c2b1dec ([doc/release.rst](doc/release.rst)):
+`signoff run --release` passed at both
 levels on the build of that closing run (core 29 checks, top 30), and the
 hand-off views of both levels read back ([runs/release.rst](runs/release.rst),
 [runs/handoff.rst](runs/handoff.rst)).
