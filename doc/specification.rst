@@ -178,7 +178,7 @@ holds 4 and takes a push in this cycle. Because the stall reaches MU1 one cycle
 late, one more word can arrive after a lane has reached four entries, and the
 spare entry takes it, so a lane never holds more than five. A credit scheme
 across the stages from FA to the queues would have avoided the spare entry but
-cost throughput, so we do not use one.
+cost throughput, so the design does not use one.
 
 The crossbar follows one rule. A lane offers its oldest entry to that entry's
 bank, and its second entry only to a different bank, so a bank sees at most one
@@ -908,8 +908,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The drops of the two levels add, and their sum must stay within 3% of the
-supply for each rail. We give 2.25% (14.2 mV at 0.63 V) to the top and 0.75%
-(4.7 mV) to each core.
+supply for each rail. Of this, 2.25% (14.2 mV at 0.63 V) goes to the top and
+0.75% (4.7 mV) to each core.
 
 ==========================  =====  ========  =========
 Macro                       Count  Each      Per core
@@ -1141,11 +1141,11 @@ every phase, so the first event leaves at the same point of each sweep. The
 workload run printed 8, 8.00 and 6.00.
 
 Sign-off adds mutants, from the first landing whose bench passes, and
-coverage from RTL freeze. Short scripts of our own cover what sign-off does
-not: a scan shift simulation through every chain, a four-state simulation in
-which no control output is unknown after reset, flat timing across both
-levels, the latency counts on the flat routed netlist, and a check in CI that
-holds the placed design to the floorplan and scan targets.
+coverage from RTL freeze. The project's own short scripts cover what sign-off
+does not. They add a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing
+across both levels, the latency counts on the flat routed netlist, and a check
+in CI that holds the placed design to the floorplan and scan targets.
 
 RTL freeze
 ~~~~~~~~~~

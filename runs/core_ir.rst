@@ -40,8 +40,8 @@ analysis, because sign-off takes the straps as ideal sources. Denser
 straps help both the banks and the cells, and the top's M6 straps get more
 places to drop vias onto the core.
 
-Pitches and offsets were compared first on the routed database. We rebuilt
-the grid and solved it with OpenROAD's ``analyze_power_grid``, using
+Pitches and offsets were compared first on the routed database. The grid was
+rebuilt there and solved with OpenROAD's ``analyze_power_grid``, using
 sign-off's layer resistances and instance powers (macros included). On the
 old grid this gave sign-off's figures to the microvolt.
 
@@ -108,7 +108,7 @@ share of the die above 100% from 2.5% to 3.2%. Detailed routing still ended
 with no violations. Setup lost about 4 ps at SS.
 
 The top has not been rebuilt on the new core. Its routing, timing and drop
-with the new core views are therefore unchecked. On the core we also ran
-drc, lvs, clocks and electrical, and all four pass. DRC sampled 54 of the
-die's 270 windows. The rest of the core's sign-off (gatesim, equivalence,
-crossings and the others) was not run for this change.
+with the new core views are therefore unchecked. The drc, lvs, clocks and
+electrical checks were also run on the core, and all four pass. DRC sampled
+54 of the die's 270 windows. The rest of the core's sign-off (gatesim,
+equivalence, crossings and the others) was not run for this change.

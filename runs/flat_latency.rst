@@ -1,10 +1,10 @@
 Latency counts on the flat routed netlist
-========================================
+=========================================
 
 The specification bounds two paths without contention at 6 cycles each: from
 the ingress port to the input register of the farthest core, and from a core's
-output register to the egress port. The design gives 5 and 4. We ran the
-cluster testbench's latency case on the routed top
+output register to the egress port. The design gives 5 and 4. The target
+``make flat-latency`` ran the cluster testbench's latency case on the routed top
 (``build/flow_top/.../6_final.v``) with all eight ``u_core*`` instances taken
 from the routed core (``build/flow/neuron_core/.../6_final.v``), both built
 from commit 946e908. The kit's cell models were used, with run-time copies for
@@ -76,7 +76,7 @@ With ``LATENCY_INGRESS_BOUND=4`` the target fails::
     FLAT LATENCY FAIL
     make: *** [flow/latency.mk:14: flat-latency] Error 1
 
-In a copy of the top netlist we put one register stage on
+In a copy of the top netlist, one register stage was added on
 ``event_in_valid`` and ``event_in_data`` of every core. The pin counts rose to
 6 cycles at ``u_core6`` and ``u_core7``, while the bench still printed 5 and 4
 (every round trip grew from 75..81 to 76..82). The run failed all the same,

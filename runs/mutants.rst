@@ -80,9 +80,9 @@ send anything, THRESHOLD and SHIFT must read 0 in every core, and after a
 clear each core's sweep must match the model's with both registers at 0. The
 run takes 5.3 s instead of 4.5 s.
 
-To see the check fail, we applied the mutation by hand to a copy of the RTL
+To show the check failing, the mutation was applied to a copy of the RTL
 under ``build/`` (a parameter of the synchronizer that ties A1 to 1, set only
-for ``u_core3``) and ran a copy of the run script on it. Every run passed
+for ``u_core3``), and a copy of the run script was run on it. Every run passed
 except ``reset_core``, which failed with 220 misses, the first ones being:
 
 .. code-block:: text

@@ -2,7 +2,7 @@ Shorts at the cores' constant outputs
 =====================================
 
 The top's lvs check found 8 shorts in the first whole run, one for each core.
-We built the top again on the reset-synchronizer change, and the same shorts
+The top was built again on the reset-synchronizer change, and the same shorts
 came back. The net names were unchanged::
 
     fail shorts: 8 shorts: _02150_ to _02151_ to _02152_ to _02172_,
@@ -29,9 +29,9 @@ pins at y = 617.292, 617.484, 617.580 and 617.676 um. The core's M3 pieces at
 x = 130.510 to 130.528 join the VIA34s below those pins. The shorts show in
 unflipped cores (u_core0, u_core2) as well as in flipped ones (u_core1, u_core3,
 u_core5), so mirroring plays no part. The trace reports only these four of the
-25 pins. Our guess is that it follows the core's metal only a short way from
-each pin: the M3 pieces from pin 18 to pin 40 are 0.11 to 0.21 um long, and
-the piece on to pin 41 is 0.31 um. We did not check this.
+25 pins. A possible explanation is that the trace follows the core's metal
+only a short way from each pin. The M3 pieces from pin 18 to pin 40 are 0.11
+to 0.21 um long, and the piece on to pin 41 is 0.31 um. This was not checked.
 
 Fix
 ---

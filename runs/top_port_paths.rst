@@ -41,7 +41,7 @@ buffers that the short branches needed sat on the shared stem.
 Three ways to widen the window
 ------------------------------
 
-We estimated each way with the flow's own figures before routing any.
+Each way was estimated with the flow's own figures before any was routed.
 
 .. list-table::
    :header-rows: 1
