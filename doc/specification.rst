@@ -341,6 +341,18 @@ simulation models of these macros.
 Memories keep their contents through reset. A ring command clears the
 pre-activations and the last-sent values.
 
+Each macro takes its clock through a clock gate of its own, in its wrapper,
+because the macros' views charge their whole dynamic energy to the clock pin at
+every edge. The gate of a single-port macro opens on the macro's chip enable,
+and each bank has a read gate on its read enable and a write gate on its write
+enable. As with every gate of the design, the synchronized core reset and
+``scan_en`` also open it. So a macro's clock pin rises only at an edge where
+its enable was high in the cycle before, ``scan_en`` was high, or the
+core-clock logic was in reset. Each enable comes from a register on the free
+clock, and the macro ignores an edge whose enable is low, so the gate changes no
+result. In the bench's ``workload`` run the enables are high in about 1% of the
+cycles.
+
 Top level and spine
 -------------------
 

@@ -87,6 +87,8 @@ module bank_pipe (
 
     bank_ram u_ram (
         .clk           (clk),
+        .rst_n_sync    (rst_n_sync),
+        .scan_en       (scan_en),
         .read_enable   (read0_q),
         .read_address  (word0_q),
         .read_data     (macro_rdata),

@@ -501,6 +501,8 @@ module sweep #(
 
     last_sent_ram u_last_sent (
         .clk          (clk),
+        .rst_n_sync   (rst_n_sync),
+        .scan_en      (scan_en),
         .enable       (ls_enable_q),
         .write_enable (ls_write_q),
         .address      (ls_address_q),

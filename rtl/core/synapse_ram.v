@@ -13,13 +13,23 @@ module synapse_ram (
 
     wire [127:0] macro_data;
     wire         gated_clk;
+    wire         macro_clk;
+
+    // clock only in the cycles that access the macro
+    clock_gate u_macro_gate (
+        .clk     (clk),
+        .enable  (chip_enable),
+        .rst_n   (rst_n_sync),
+        .scan_en (scan_en),
+        .gclk    (macro_clk)
+    );
 
     fakeram_256x128 u_macro (
         .rd_out  (macro_data),
         .addr_in (address),
         .we_in   (write_enable),
         .wd_in   (write_data),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (chip_enable)
     );
 
