@@ -12,6 +12,11 @@
 # nets, since the ingress paths leave only a few picoseconds between setup and hold.
 set extraction [list -ext_model_file $::env(ROUTED_RCX_RULES) -exact]
 
+# The routing stage does not carry the flow's list of barred cells. Without it the repair put
+# delay cells (HB1xp67, 74 ps at SS) for the hold of u_station1's own registers on the stem of
+# its staged reset, which also feeds a clock gate enable in u_station2 (+7.3 ps at sign-off).
+set_dont_use $::env(ROUTED_DONT_USE)
+
 # The top is mostly cores, with more than ten times its cells' area free, so area is cheap here.
 # At the default trade the repair stopped a few picoseconds short on the ingress paths into
 # u_station0 (RSZ-9933: further steps gained less than they cost).
