@@ -32,6 +32,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 30 \
     -distance_between_buffers $(CTS_BUF_DISTANCE)
+# The cores' clock pins leave the tree while it is built and are hung on the trunk after.
+export TREE_DETACHED_MASTERS = neuron_core
+export TREE_DETACHED_CLOCKS = clk
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The builder's own trunk is replaced by the shortest one up the spine after the tree is built,
@@ -57,4 +60,5 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 20
 export ROUTED_SETUP_MARGIN = 20
 export ROUTED_KEPT_SETUP_MARGIN = 12
+export ROUTED_DONT_USE = $(DONT_USE_CELLS)
 export ROUTED_RCX_RULES = $(RCX_RULES)

@@ -16,6 +16,7 @@ export HOLD_SLACK_MARGIN = 10
 # The memories' clock pins leave the tree while it is built and are then fed from beside
 # its leaves. Port budgets follow the tree, so the constraints are read again before repair.
 export TREE_DETACHED_MASTERS = fakeram* fakeregfile*
+export TREE_MEMORY_GATE = ICGx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 30
 export PRE_CTS_TCL = $(CORE_FLOW_DIR)/scripts/tree_prepare.tcl

@@ -1,8 +1,12 @@
 # Scan chains stitched by location after the first global placement
 #
 # Chain 0 holds every scan flop on the core clock and chain 1 every one on the ring clock.
-# Each chain runs through the flops in stripes from south to north, turning at the ends of
-# each stripe, and replaces the tie that the RTL puts on its scan_out pin.
+# Each chain replaces the tie that the RTL puts on its scan_out pin.
+#
+# A shift step from a free flop into a gated one meets the clock gate's delay as hold
+# skew, and in the first layouts such steps took most of the hold buffers. So each chain
+# takes the flops behind one clock gate together, in stripes from south to north that turn
+# at the ends, takes the gates in the same stripe order, and ends with the free flops.
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -22,20 +26,43 @@ foreach inst [$block getInsts] {
         utl::error FLW 1 "Scan flop [$inst getName] is clocked from '$source', not from a chain clock"
     }
     lassign [$inst getLocation] x y
-    dict lappend members $source [list [expr {$y / $stripe}] $x [$inst getName] $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set group ""
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set group [$clock_net getName]
+        }
+    }
+    dict lappend members $source [list [expr {$y / $stripe}] $x [$inst getName] $inst $group]
 }
 
-set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
-foreach clock $chain_clocks chain {0 1} {
-    # Order
+# Stripe order of a list of {stripe x name inst group} entries
+proc stripe_order {entries} {
     set ordered {}
     set stripes [dict create]
-    foreach entry [dict get $members $clock] {
+    foreach entry $entries {
         dict lappend stripes [lindex $entry 0] $entry
     }
     foreach index [lsort -integer [dict keys $stripes]] {
         set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
         foreach entry [lsort -integer $direction -index 1 [dict get $stripes $index]] {
+            lappend ordered $entry
+        }
+    }
+    return $ordered
+}
+
+set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+foreach clock $chain_clocks chain {0 1} {
+    # Order
+    # Gates come in the stripe order of their first flop, and the free flops last.
+    set groups [dict create]
+    foreach entry [stripe_order [dict get $members $clock]] {
+        dict lappend groups [lindex $entry 4] $entry
+    }
+    set ordered {}
+    foreach group [concat [lsearch -all -inline -not -exact [dict keys $groups] ""] [lsearch -all -inline -exact [dict keys $groups] ""]] {
+        foreach entry [stripe_order [dict get $groups $group]] {
             lappend ordered [lindex $entry 3]
         }
     }
@@ -84,6 +111,6 @@ foreach clock $chain_clocks chain {0 1} {
             odb::dbNet_destroy $tie_net
         }
     }
-    puts "Scan chain $chain ($clock): [llength $ordered] flops"
+    puts "Scan chain $chain ($clock): [llength $ordered] flops, [dict size $groups] clock nets"
 }
 close $report

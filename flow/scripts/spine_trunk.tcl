@@ -298,6 +298,33 @@ foreach inst $subtrees {
     $input connect [lindex $band_nets [trunk_band $y]]
 }
 
+# Cores on the taps
+# The cores' clock pins were taken off before the tree was built. With a core's pin among a
+# station's registers, the builder had delayed those registers to the core's own insertion
+# (380 ps of tree for 420 registers of u_station2), and every other subtree was then delayed
+# to match. Each core now gets a buffer of its own on the tap of its band, which makes it a
+# subtree of its own.
+set core_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set index 0
+foreach entry $::detached_clock_pins {
+    lassign $entry pin net_name
+    if {$net_name ne [$root_net getName]} {
+        utl::error FLW 24 "[[$pin getInst] getName] was taken off $net_name, which has no trunk"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $core_buffer_master "clock_core_buffer_$index"]
+    set net [odb::dbNet_create $block "clock_core_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $band_nets [trunk_band $pin_y]]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend subtrees $buffer
+    incr index
+}
+set ::detached_clock_pins {}
+
 # The builder's trunk now drives nothing.
 foreach inst [lreverse $::trunk_upper] {
     set net [[$inst findITerm Y] getNet]
