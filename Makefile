@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed clean
+.PHONY: all ci bench macro-clock-check macro-clock-check-open bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed clean
 
 all: flow
 
@@ -23,6 +23,29 @@ include flow/signoff.mk
 bench:
 	$(SIGNOFF) run signoff/neuron_core.toml --only lock,design,bench,coverage --out build/signoff/neuron_core.bench
 	$(SIGNOFF) run signoff/kasai_nc.toml --only lock,design,bench,coverage --out build/signoff/kasai_nc.bench
+
+# Macro clock gates: the core bench's workload run with the bound checker, and the same run on
+# a copy whose last-sent gate stays open outside reset, which must fail
+MACRO_CLOCK_BUILD ?= build/macro_clock
+
+macro-clock-check:
+	CORE_BENCH_BUILD=$(MACRO_CLOCK_BUILD)/good tools/run_core_bench.sh verilator 4
+
+macro-clock-check-open:
+	rm -rf $(MACRO_CLOCK_BUILD)/open && mkdir -p $(MACRO_CLOCK_BUILD)/open
+	sed -e 's/^module clock_gate (/module clock_gate_open (/' -e 's/enable | ~rst_n;/enable | rst_n;/' \
+	    rtl/common/clock_gate.v > $(MACRO_CLOCK_BUILD)/open/clock_gate_open.v
+	sed -e 's/clock_gate u_macro_gate/clock_gate_open u_macro_gate/' rtl/core/last_sent_ram.v \
+	    > $(MACRO_CLOCK_BUILD)/open/last_sent_ram.v
+	grep -q 'enable | rst_n;' $(MACRO_CLOCK_BUILD)/open/clock_gate_open.v
+	grep -q 'clock_gate_open u_macro_gate' $(MACRO_CLOCK_BUILD)/open/last_sent_ram.v
+	sed -e 's#^rtl/core/last_sent_ram.v$$#$(MACRO_CLOCK_BUILD)/open/last_sent_ram.v#' tb/neuron_core_tb.f \
+	    > $(MACRO_CLOCK_BUILD)/open/files.f
+	echo $(MACRO_CLOCK_BUILD)/open/clock_gate_open.v >> $(MACRO_CLOCK_BUILD)/open/files.f
+	CORE_BENCH_FILES=$(MACRO_CLOCK_BUILD)/open/files.f CORE_BENCH_BUILD=$(MACRO_CLOCK_BUILD)/open/bench \
+	    tools/run_core_bench.sh verilator 4 > $(MACRO_CLOCK_BUILD)/open/result.txt 2>&1; \
+	    status=$$?; cat $(MACRO_CLOCK_BUILD)/open/result.txt; \
+	    [ $$status -ne 0 ] && grep -q 'macro clock rose' $(MACRO_CLOCK_BUILD)/open/bench/logs/run4.log
 
 # Mutants at each level
 mutants: mutants-core mutants-top
@@ -94,6 +117,7 @@ tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swap
 
 ci:
 	$(MAKE) bench
+	$(MAKE) macro-clock-check macro-clock-check-open
 	$(MAKE) -j 3 mutants-core mutants-top flow
 	$(MAKE) -j 4 tests-after-flow
 

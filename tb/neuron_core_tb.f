@@ -27,3 +27,4 @@ tb/models/fakeram_256x128.v
 tb/models/fakeram_256x64.v
 tb/models/fakeregfile_64x64.v
 tb/neuron_core_tb.sv
+tb/macro_clock_check.sv
