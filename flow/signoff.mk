@@ -6,7 +6,7 @@ SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_SUMMARY ?= build/signoff_summary.txt
 SIGNOFF_ONLY ?=
 
-.PHONY: signoff signoff-core signoff-top figures-routed port-window figures-tight figures-wide-channel check-core-flipped check-top-pin-north
+.PHONY: signoff signoff-core signoff-top figures-routed port-window core-power figures-tight figures-wide-channel check-core-flipped check-top-pin-north
 
 # Both levels to GDS, then the whole runs beside the project's own checks; one line an item
 signoff:
@@ -42,6 +42,24 @@ port-window:
 	    > $(PORT_WINDOW_BUILD)/$$corner.log 2>&1 || exit 1; \
 	done
 	python3 flow/port_window.py $(PORT_WINDOW_BUILD)/SS.json $(PORT_WINDOW_BUILD)/FF.json 12 | tee $(PORT_WINDOW_BUILD)/window.txt
+
+# Power by group and the core's hold and repair buffers by endpoint, from its sign-off run
+CORE_POWER_SIGNOFF ?= build/signoff/neuron_core
+CORE_POWER_BUILD ?= build/core_power
+
+core-power:
+	mkdir -p $(CORE_POWER_BUILD)
+	python3 flow/power_breakdown.py --signoff $(CORE_POWER_SIGNOFF) | tee $(CORE_POWER_BUILD)/power.txt; exit $${PIPESTATUS[0]}
+	BLOCK_LEFS="$(DFT_MACRO_LEFS)" LAYOUT_DEF=$(CORE_RESULTS)/6_final.def \
+	    openroad -exit -no_splash flow/cell_classes.tcl > $(CORE_POWER_BUILD)/cells.log 2>&1; \
+	    status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license' $(CORE_POWER_BUILD)/cells.log; exit $$status
+	for mode in func shift; do for corner in FF SS; do \
+	    SIGNOFF_RUN=$(abspath $(CORE_POWER_SIGNOFF)) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    MODE_SDC=$(abspath constraints/neuron_core_$$mode.sdc) SLACK_OUT=$(abspath $(CORE_POWER_BUILD))/$${mode}_$$corner.tsv \
+	    openroad -exit -no_splash flow/hold_slacks.tcl > $(CORE_POWER_BUILD)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	python3 flow/hold_classes.py $(addprefix $(CORE_POWER_BUILD)/,func_FF.tsv func_SS.tsv shift_FF.tsv shift_SS.tsv) \
+	    | tee $(CORE_POWER_BUILD)/hold.txt; exit $${PIPESTATUS[0]}
 
 # Own checks on damaged inputs, each of which must fail with its message
 DAMAGED_BUILD ?= build/damaged
