@@ -54,10 +54,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The routing stage keeps only its own variables, so the hook gets its values under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
 # Every event input of station 0 reaches its registers through at most two gates, so the hold
-# buffers of one port path delay no longer path, and the port paths balance at about 22 ps of
+# buffers of one port path delay no longer path, and the port paths balance at 15 to 20 ps of
 # setup at SS and hold at FF. The repair's hold margin is set near that balance; the routed
-# repair reads hold about 5 ps better than sign-off does.
-export ROUTED_HOLD_MARGIN = 20
+# repair reads hold about 10 ps better than sign-off does (20 ps here gave +10.0 ps there).
+export ROUTED_HOLD_MARGIN = 25
 export ROUTED_SETUP_MARGIN = 20
 export ROUTED_KEPT_SETUP_MARGIN = 12
 export ROUTED_DONT_USE = $(DONT_USE_CELLS)
