@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 MUTANT_JOBS ?= 3
 
-.PHONY: all ci bench macro-clock-check macro-clock-check-open bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed clean
+.PHONY: all ci bench macro-clock-check macro-clock-check-open reset-bypass-check reset-bypass-check-open bump-sources mutants mutants-core mutants-top model flow check early routed routed-core routed-top tests-after-flow pictures pictures-routed clean
 
 all: flow
 
@@ -46,6 +46,28 @@ macro-clock-check-open:
 	    tools/run_core_bench.sh verilator 4 > $(MACRO_CLOCK_BUILD)/open/result.txt 2>&1; \
 	    status=$$?; cat $(MACRO_CLOCK_BUILD)/open/result.txt; \
 	    [ $$status -ne 0 ] && grep -q 'macro clock rose' $(MACRO_CLOCK_BUILD)/open/bench/logs/run4.log
+
+# Reset bypass: the test-mode reset runs of both benches with the bound checker, and the core
+# bench's run on a copy whose synchronized term stays on in test mode, which must fail
+RESET_BYPASS_BUILD ?= build/reset_bypass
+
+reset-bypass-check:
+	CORE_BENCH_BUILD=$(RESET_BYPASS_BUILD)/core tools/run_core_bench.sh verilator 9
+	TOP_BENCH_BUILD=$(RESET_BYPASS_BUILD)/top tb/run_top_bench.sh two-state reset_min
+
+reset-bypass-check-open:
+	rm -rf $(RESET_BYPASS_BUILD)/open && mkdir -p $(RESET_BYPASS_BUILD)/open
+	sed -e 's/assign run_rst_n = stage4_q & ~test_mode;/assign run_rst_n = stage4_q;/' \
+	    rtl/common/reset_sync.v > $(RESET_BYPASS_BUILD)/open/reset_sync.v
+	[ "$$(diff rtl/common/reset_sync.v $(RESET_BYPASS_BUILD)/open/reset_sync.v | grep -c '^<')" = 1 ]
+	grep -q 'assign run_rst_n = stage4_q;' $(RESET_BYPASS_BUILD)/open/reset_sync.v
+	sed -e 's#^rtl/common/reset_sync.v$$#$(RESET_BYPASS_BUILD)/open/reset_sync.v#' tb/neuron_core_tb.f \
+	    > $(RESET_BYPASS_BUILD)/open/files.f
+	grep -q '^$(RESET_BYPASS_BUILD)/open/reset_sync.v$$' $(RESET_BYPASS_BUILD)/open/files.f
+	CORE_BENCH_FILES=$(RESET_BYPASS_BUILD)/open/files.f CORE_BENCH_BUILD=$(RESET_BYPASS_BUILD)/open/bench \
+	    tools/run_core_bench.sh verilator 9 > $(RESET_BYPASS_BUILD)/open/result.txt 2>&1; \
+	    status=$$?; cat $(RESET_BYPASS_BUILD)/open/result.txt; \
+	    [ $$status -ne 0 ] && grep -m 1 'differ at .* with test_mode high' $(RESET_BYPASS_BUILD)/open/bench/logs/run9.log
 
 # Mutants at each level
 mutants: mutants-core mutants-top
@@ -117,7 +139,7 @@ tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swap
 
 ci:
 	$(MAKE) bench
-	$(MAKE) macro-clock-check macro-clock-check-open
+	$(MAKE) macro-clock-check macro-clock-check-open reset-bypass-check reset-bypass-check-open
 	$(MAKE) -j 3 mutants-core mutants-top flow
 	$(MAKE) -j 4 tests-after-flow
 

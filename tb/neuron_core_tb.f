@@ -28,3 +28,4 @@ tb/models/fakeram_256x64.v
 tb/models/fakeregfile_64x64.v
 tb/neuron_core_tb.sv
 tb/macro_clock_check.sv
+tb/reset_bypass_check.sv

@@ -15,7 +15,7 @@ mkdir -p "$build"
 # case files
 python3 model/make_top_cases.py > "$build/cases.log" || exit 1
 
-ls "$rtl"/common/*.v "$rtl"/core/*.v "$rtl"/top/*.v tb/models/*.v tb/kasai_nc_tb.sv tb/macro_clock_check.sv > "$build/files.f"
+ls "$rtl"/common/*.v "$rtl"/core/*.v "$rtl"/top/*.v tb/models/*.v tb/kasai_nc_tb.sv tb/macro_clock_check.sv tb/reset_bypass_check.sv > "$build/files.f"
 
 if [ "$mode" = two-state ]; then
     verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
