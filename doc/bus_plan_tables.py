@@ -84,6 +84,8 @@ def route(name, fields):
 
 
 def table(header, rows, widths):
+    # a column grows to its longest entry, so a long route name cannot break the table
+    widths = [max([w, len(h)] + [len(str(row[i])) for row in rows]) for i, (h, w) in enumerate(zip(header, widths))]
     rule = "  ".join("=" * w for w in widths)
     out = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
     for row in rows:

@@ -13,7 +13,13 @@ review of the change to ``u_station0``'s port registers after release 1.0
 a reviewer who had not written it. The reviewer read the change against the
 interface, both benches and the flat latency count, coded it, ran the cluster
 bench and the latency count on it, and ran it beside the old station 0 in a
-bench of its own. It found no serious fault. Every fix is carried by
+bench of its own. It found no serious fault. Rows G1 and G2 come from a review
+of the clock gates in front of the core's macros after release 1.1, made after
+the change was written and before it was committed, by a reviewer who had not
+written it. The reviewer read it against the interface, the specification and
+both benches, ran both benches in both simulators, sign-off's bench and mutant
+checks on the core, and the old and the new RTL side by side on every bench
+run, and found no functional fault. Every fix is carried by
 *Kasai-NC specification* and *Kasai-NC interface*. The last column names the
 bench run, model, check or run that covers each row now. Every bench run is
 part of sign-off's bench and gate-level simulation checks at its level.
@@ -294,4 +300,24 @@ part of sign-off's bench and gate-level simulation checks at its level.
      - minor, documents
      - The specification's sections Top level and spine, Egress merge,
        Latency and RTL freeze describe the two output registers.
+     - reading
+   * - G1
+     - The last-sent macro's clock gate with its reset term inverted
+       (sign-off's mutant 96) clocks the macro in every cycle outside reset.
+       Every bench run passed, since the macro ignores an edge whose enable
+       is low, and the saving was lost without a failing test.
+     - minor, power only
+     - ``tb/macro_clock_check.sv`` is bound to every memory wrapper and fails
+       when a macro clock rises after a cycle in which its enable, the
+       synchronized reset and ``scan_en`` were all low.
+     - ``make macro-clock-check`` and ``make macro-clock-check-open`` (the
+       mutant as a copy, which must fail) in CI, and both bench scripts.
+       Sign-off's mutant check cannot run the checker
+       (``runs/mutants.rst``).
+   * - G2
+     - The specification still said that the core's RTL was unchanged since
+       the first freeze and that clock gates serve only register groups.
+     - minor, documents
+     - The specification's sections Memories, Clocks and RTL freeze describe
+       the macro gates and the reason for them.
      - reading

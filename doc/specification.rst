@@ -562,8 +562,17 @@ Each level builds its own tree for each clock. The hop from a station's
 register to a core's input register runs between the two levels, so the top's
 tree is balanced against the insertion delay of the core's tree, and skew at
 the port registers is checked by sign-off. The core's views carry its
-insertion delay at their clock pins (a mean of 259 ps at SS on the routed
+insertion delay at their clock pins (a mean of 274 ps at SS on the routed
 core).
+
+Inside the core, the clock pins of the macros' clock gates are taken off the
+clock while the tree is built. Each gate is then set beside its macro's clock
+pin and fed by a buffer of its own, which starts beside the nearest leaf buffer
+and moves up that leaf's branch, one stage a pass, while the inputs of the
+macro's port miss the hold margin and keep more than 100 ps of setup. A
+macro's inputs come straight from registers and need 50 ps of hold at every
+corner, so the macros end up clocked one to three stages ahead of their
+registers, and their inputs need almost no hold buffers (``runs/core_power.rst``).
 
 The top's ``clk`` tree is a binary trunk of ``BUFx16f`` buffers up the middle
 of the spine. One run goes from the south band to the middle of the strip, two
@@ -573,8 +582,12 @@ clock through the same stages and the same length of wire, so a routed wire
 that is slower than its estimate moves every band alike. Below the trunk, each
 subtree is padded until its registers come at the time of the latest
 subtree. A core counts at its clock pin plus the mean of its view's shortest
-and longest clock paths (239 ps at SS), so the stations are clocked with the
-cores' own registers, and the cores' clock pins of pair 3 set that time. A
+and longest clock paths (255 ps at SS), so the stations are clocked with the
+cores' own registers, and the cores set that time. The cores' clock pins are
+taken off the clock while the top's tree is built, and each core then gets a
+buffer of its own on its band's tap. When the builder had found a core's pin
+among a station's registers, it had delayed those registers to the core's own
+insertion, and every subtree was then padded to match. A
 straight trunk from the port had put pair 3 some 80 ps later after routing
 than estimated.
 
@@ -584,17 +597,19 @@ register picked on the placement's estimates lay 27 ps before the routed mean,
 so the repairs saw the port paths 27 ps better in setup than sign-off did. The
 flow therefore routes twice. The register is picked on the first, unrepaired
 routes, and the second run, whose routes are the same, repairs against it.
-On run top-r5 (the closing run of commit e895b6d) the mean clock arrival at
-the top's registers is 700 ps at SS, 560 ps at TT and 481 ps at FF, and port
-skew on ``clk`` in ``func`` is at most 9.2 ps against a limit of 34 ps. The
-run records are ``runs/top_clock_tree.rst`` and ``runs/top_port_paths.rst``.
+On run top-r6 (the closing run of commit b72c542) the mean clock arrival at
+the top's registers is 724 ps at SS, 579 ps at TT and 498 ps at FF, and port
+skew on ``clk`` in ``func`` is at most 17.5 ps against a limit of 34 ps. The
+run records are ``runs/top_clock_tree.rst``, ``runs/top_port_paths.rst`` and
+``runs/top_core_taps.rst``.
 
 Wide register groups whose load follows a stage valid sit behind clock gates
 (``ICGx1_ASAP7_75t_R``, behind a wrapper). The gate takes ``scan_en`` on its
 test enable, and the wrapper ORs the synchronized reset into the enable so that
 registers behind a gate see the reset edges even when their enable is low or
-unknown. The routed core has 50 clock gates, and the routed top of run top-r3
-has 23.
+unknown. Each macro's clock has a gate of its own as well (section
+Memories). The routed core has 73 clock gates, 23 of them in front of macros,
+and the routed top of run top-r3 has 23.
 
 Inside each core the ring domain hands an access to the core domain by the
 request and acknowledge handshake with held data, through two-stage
@@ -651,7 +666,10 @@ synchronizers. No chain mixes the two clock domains, so each core has a
 core-clock chain and a ring-clock chain, the top has one of each, and the top
 has 18 chains in all. The chains are stitched in the layout, which fixes their
 order and lengths, and the lengths are given in *Kasai-NC integration notes*,
-section Scan chains. Both clocks shift at 100 MHz, with ``scan_en``
+section Scan chains. In the core, each chain takes the flops behind one clock
+gate together, in stripes from south to north, and ends with the flops on the
+free clock, because a shift step from one gate's branch to another meets the
+gate's delay as hold skew. Both clocks shift at 100 MHz, with ``scan_en``
 also holding the clock gates open.
 
 Floorplan
@@ -999,21 +1017,21 @@ count of placed cells.
      - Run
    * - ``neuron_core``
      - 34,000
-     - 33,372
-     - 41,867
+     - 33,137
+     - 38,608
      - 9,253
-     - core-r4
+     - core-r7
    * - ``kasai_nc``, the top's own cells
      - 28,000
-     - 7,004
-     - 12,030
-     - 1,689
-     - top-r3 (commit 074f09b)
+     - 7,224
+     - 13,342
+     - 1,742
+     - top-r6
    * - cluster, eight cores and the top
      - about 300,000
-     - 273,980
-     - 346,966
-     - 75,713
+     - 272,320
+     - 322,206
+     - 75,766
      -
 
 The core came within 2% of its estimate at synthesis. The top holds only the
@@ -1022,13 +1040,16 @@ ring head and the reset synchronizers, since the cores are hardened and
 counted on their own. Its synthesized logic is therefore a quarter of the
 estimate.
 
-Placement, the clock trees and routing add 8,495 cells to a core and 5,026 to
-the top, mostly buffers for timing repair, hold buffers (3,553 in a core and
-1,386 in the top) and the clock trees. The routed core holds 5,773 buffers,
-8,045 inverters, 50 clock gates and 80 tie cells, with 8.8% SLVT cells. The
-routed top holds 4,740 buffers, 1,705 inverters, 23 clock gates and 71 tie
-cells, with 18.0% SLVT cells. The cluster as placed is 16% above the estimate,
-because the cores' added buffers outweigh the top's shortfall. A core also
+Placement, the clock trees and routing add 5,471 cells to a core and
+6,118 to the top, mostly buffers for timing repair, hold buffers (952 in
+a core and 2,167 in the top) and the clock trees. Until release 1.1 a core
+took 3,553 hold buffers, and the reasons for the fall are in
+``runs/core_power.rst``. The routed core holds 3,172 buffers, 7,420
+inverters, 73 clock gates and 80 tie cells, with 8.5% SLVT
+cells. The
+routed top holds 6,061 buffers, 1,409 inverters, 23 clock gates and 71
+tie cells, with 26.9% SLVT cells. The cluster as placed is 7% above the
+estimate, because the cores' added buffers outweigh the top's shortfall. A core also
 holds 5,460 tap cells and the top 10,872.
 
 ``LANES`` may be 4 or 8. The first synthesis with 8 lanes came within 4% of
@@ -1171,7 +1192,7 @@ then on. A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.
 
 The top's RTL changed twice since, at commit ced5766 and at commit 2b58d1b,
-which is the freeze now. The core's RTL is unchanged.
+and the core's once, at commit 09fe3d9, which is the freeze now.
 
 * Station 0's ingress entries load whenever they are free, and its egress
   output register holds through a multiplexer instead of a clock gate. The
@@ -1229,3 +1250,20 @@ simulators, and sign-off's checks of the top pass for gate-level simulation
 shift through all 18 chains and both latency counts on the flat routed
 netlist. The mutant check catches 29 of 30 and 20 of 20, its one survivor the
 bank arbiter mutant answered in ``runs/mutants.rst``.
+
+The third change, at commit 09fe3d9 after release 1.1, put a clock gate in
+front of every macro clock pin of the core (section Memories). The reason was
+the power report of the core's closing run of release 1.1 (run core-r6), whose
+134.3 mW at the workload held 91.0 mW of internal power on the macros' clock
+pins, charged by their views at every edge while the enables were high in
+about 1% of the cycles (``runs/core_power.rst``). The change was reviewed
+before it was committed (*Kasai-NC design review*, rows G1 and G2). In that
+review both benches passed in both simulators, the old and the new RTL gave
+the same results at every port and register and the same memory contents on
+every bench run but the two from a random start, where the two copies draw
+different start values, and sign-off's bench and coverage checks passed. The mutant
+check caught 28 of 30 and 18 of 20, and its new survivor is caught by the
+project's own bound checker (``runs/mutants.rst``). The interface, the
+latencies and the throughput are unchanged. In the closing run of commit
+b72c542 both levels give SIGNOFF PASS (core-r7 and top-r6) and every own check
+passes (``runs/closing.rst``).

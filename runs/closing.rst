@@ -1,6 +1,86 @@
 Closing run
 ===========
 
+Closing run at commit b72c542
+-----------------------------
+
+After release 1.1 the core's macros got clock gates of their own (commit
+09fe3d9), the core's scan order, macro clock arrival and the top's tree
+changed (commits d61f160, ade1cb1 and b72c542), as recorded in
+``runs/core_power.rst`` and ``runs/top_core_taps.rst``. ``make signoff
+SIGNOFF_FLAGS=--record`` ran from a clean clone of commit b72c542 into an empty
+build folder, on 2026-12-25 from 02:44 to 04:37, 113 minutes on
+15 cores, with a dry run of ``.ci/run`` on the same commit beside it for its
+first 26 minutes (exit 0). The whole runs are core-r7 and top-r6, and flat
+timing is flat-r9. The routed DEFs are byte for byte those of core-q4 and
+top-q6. ``runs/signoff.csv`` is the file that the two whole runs wrote. The
+driver's summary::
+
+    PASS  flow                   both levels to GDS, placed views and routed core views
+    PASS  signoff neuron_core    SIGNOFF PASS, 28 passed
+    PASS  signoff kasai_nc       SIGNOFF PASS, 29 passed
+    PASS  flat timing            4 runs, setup +13.4 ps (func SS), hold +9.5 ps (func FF)
+    PASS  figures                21 passed, 0 failed, SLVT 8.5% / 26.9%, port skew clk at most 16.1 ps
+    PASS  layout neuron_core     15 checks ok
+    PASS  layout kasai_nc        35 checks pass
+    PASS  four-state neuron_core reset_min, no control output unknown
+    PASS  four-state kasai_nc    reset_min BENCH PASS, 26 s
+    PASS  scan shift neuron_core 2 of 2 chains shift
+    PASS  scan shift kasai_nc    18 of 18 chains shift
+    PASS  flat latency           ingress 5 cycles (bound 6), egress 4 (bound 6)
+    SIGN-OFF PASS: 12 of 12 items pass, 113 min (logs in build/signoff_all)
+
+Before and after, against the closing run of release 1.1 (core-r6, top-r5,
+flat-r8):
+
+=============================================  ====================  ====================
+Figure                                         core-r6, top-r5,      core-r7, top-r6,
+                                               flat-r8               flat-r9
+=============================================  ====================  ====================
+core power at the workload (TT, estimate)      134.3 mW              43.5 mW
+core power: macros, Liberty / estimates        92.9 / 29.5 mW        2.7 / 29.5 mW
+core power: clock / registers / logic          4.6 / 7.0 / 0.3 mW    4.1 / 6.9 / 0.3 mW
+cluster power at the workload (estimate)       1,078.9 mW            353.1 mW
+core cells, synthesized / placed               33,372 / 41,867       33,137 / 38,608
+core hold buffers                              3,553                 952
+core hold buffers at macro pins / scan / data  1,644 / 1,507 / 386   85 / 222 / 639
+cluster cells, synthesized / placed            273,939 / 347,006     272,320 / 322,206
+core setup at SS / hold at FF                  +10.9 / +9.9 ps       +13.4 / +9.5 ps
+core port skew, ``clk``                        12.2 ps               16.5 ps
+core IR drop, VDD                              0.391%                0.284%
+top setup at SS / hold at FF                   +20.5 / +15.2 ps      +19.0 / +15.3 ps
+top port skew, ``clk`` in ``func``             9.2 ps                17.5 ps
+top mean clock arrival, SS / TT / FF           700 / 560 / 481 ps    724 / 579 / 498 ps
+worst setup path of the top                    ``ingress_data[23]``  ``egress_ready`` to
+                                                                     station 0's
+                                                                     ``out_valid[0]``
+worst hold path of the top                     ``ingress_data[6]``   ``ingress_data[30]``
+                                                                     to station 0's
+                                                                     ``skid_data[30]``
+flat setup / hold, top and boundary            +20.5 / +15.2 ps      +19.0 / +15.3 ps
+flat setup / hold, whole design                +12.9 / +9.9 ps       +13.4 / +9.5 ps (in
+                                                                     the cores)
+top IR drop, VDD / VSS                         1.436% / 1.419%       0.782% / 0.822%
+top cells, synthesized / placed                6,963 / 12,070        7,224 / 13,342
+mutants, core all / control                    28/30, 19/20          28/30, 18/20
+mutants, top all / control                     29/30, 20/20          28/30, 20/20
+latency, ingress / egress                      5 / 4 cycles          5 / 4 cycles
+=============================================  ====================  ====================
+
+Every check of both whole runs passed, coverage at 100% of lines and branches
+outside the listed exclusions, crossings, LVS, DRC, equivalence and gate-level
+simulation among them. Flat timing reads the whole design's worst paths
+inside the cores, at +13.4 ps of setup and +9.5 ps of hold, equal to the core's
+own sign-off, and every top and boundary segment at +19.0 ps of setup or more
+and +15.3 ps of hold or more, equal to the top's sign-off, so flat timing reads
+no path worse than the sign-off of its level. The top now holds 2,167 hold
+buffers (1,198 in top-r5) and 26.9% SLVT cells (20.1%), since its routed repair
+may no longer use delay cells and aims at 25 ps of hold. Which of the two
+raised the SLVT share was not measured. The
+cluster's power fell with the cores' from 1,078.9 to 353.1 mW, and with it the
+top's IR drop. The core's whole run took 28 minutes, the top's 58 and the top's
+scan shift 40, beside the dry run of ``.ci/run``.
+
 Closing run at commit e895b6d
 -----------------------------
 

@@ -251,3 +251,63 @@ draw's mutants in the changed files, the command judged one equivalent (number
 an end flit, a bit that station 0 has already cleared in every end flit that
 it sends up).
 Coverage of the top passed with the same exclusions, and the bench its ten runs.
+
+Macro clock gates
+-----------------
+
+After the clock gates in front of the core's macros (commit 09fe3d9,
+``runs/core_power.rst``) the sign-off command's mutant check on the core
+(``-j 3``, 280 s in the review of the change and 298 s once the checker below
+existed) drew a new set:
+
+========  ===========  =======================
+Draw      Caught       Survivors
+========  ===========  =======================
+all       28 of 30     1, 106
+control   18 of 20     14, 96
+========  ===========  =======================
+
+Numbers 1, 14 and 106 are the mutants answered above under their earlier
+numbers 1, 13 and 105 (the lane queue's ``valid_q[1]`` stuck at 1, ``scan_en``
+stuck at 1 on bank 3's BK1 gate, and ``pending`` inverted in
+``wait_target_q``'s logic). Number 96 is new: the reset term inverted in the
+last-sent macro's clock gate (``gate_enable = enable | rst_n``), so the macro
+is clocked in every cycle outside reset. The macro ignores an edge whose enable
+is low, so no port or register of the core can see this mutant, only the power.
+
+The better test is ``tb/macro_clock_check.sv``, a checker bound to every memory
+wrapper, which fails when a macro clock rises after a cycle in which its
+enable, the synchronized reset and ``scan_en`` were all low. The core and
+cluster bench scripts compile it, and ``make macro-clock-check-open``, which
+runs in CI, builds the mutant as a copy and shows the checker failing::
+
+    [43000] %Error: macro_clock_check.sv:58: Assertion failed in neuron_core_tb.dut.u_sweep.u_last_sent.u_macro_clock_check:
+    ... macro clock rose at 43180 after a cycle with its enable low
+
+The sign-off command's draw cannot count that catch. Its design check refuses
+a bench that reaches inside the design (``bench/inside`` on the ``bind``
+lines), and it simulates its mutants flattened, without the wrapper modules
+that the checker binds to. So number 96 stays a survivor of the command's
+control draw, caught by the project's own bench runs. The control draw's bar
+is 14 of 20.
+
+The top's draw on the same RTL (``make ci``'s mutant check of the top on
+commit b72c542, ``-j 3``, 909 s) caught 28 of 30 and 20 of 20. Its survivors
+are number 13, the bank arbiter's ``masked[0]`` answered above, and a new one,
+number 22: ``test_mode`` stuck at 0 in the reset synchronizer's
+``run_rst_n = stage4_q & ~test_mode`` (in ``u_core2``'s ``u_rst_sync``). In
+test mode the synchronizer's output then falls two clock edges after the raw
+reset instead of with it, and rises with it as before. The benches hold every
+test-mode reset for many cycles, so no port or register sees the difference.
+
+The better test is ``tb/reset_bypass_check.sv``, a checker bound to every
+``reset_sync``, which fails when the output and the raw reset differ while
+``test_mode`` is high. Both bench scripts compile it, ``make
+reset-bypass-check`` runs the core bench's and the top bench's ``reset_min``
+runs with it, and ``make reset-bypass-check-open``, also in CI, runs the core
+run on a copy with this mutation, which fails::
+
+    [49390000] %Error: reset_bypass_check.sv:32: Assertion failed in neuron_core_tb.dut.u_rst_sync.u_reset_bypass_check:
+    ... rst_n 1 and arst_n 0 differ at 49389625 with test_mode high
+
+As with number 96, the sign-off command's draw cannot count this catch.

@@ -35,3 +35,16 @@ flat-t12,2026-12-24,49e04c3,kasai_nc flat with eight routed cores (layouts of to
 core-r6,2026-12-24,e895b6d,neuron_core,GDS; whole sign-off PASS in the third closing run (layout equal to core-r5),10.9,0,9.9,not measured,0,26325 (die 100.000 x 263.250),closing.rst
 top-r5,2026-12-24,e895b6d,kasai_nc,GDS on core-r6's routed views; whole sign-off PASS in the third closing run (layout equal to top-t12),20.5,0,15.2,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
 flat-r8,2026-12-24,e895b6d,kasai_nc flat with eight routed cores (layouts of core-r6 and top-r5; sign-off's parasitics),flat timing (func and shift at SS and FF) in the third closing run,12.9,0.0,9.9,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
+core-q1,2026-12-25,09fe3d9 with the macro gates left at ICGx1 where placed (flow not committed),neuron_core,clock tree (flow's estimates only),1.0,0,9.2,not measured,not routed,26325 (die 100.000 x 263.250),core_power.rst
+core-q2,2026-12-25,09fe3d9 with hold margin 9 ps (flow not committed),neuron_core,GDS; sign-off slack clocks electrical and power only (electrical failed: slew 0.372 ns on one enable net),13.7,0,7.6,not measured,0,26325 (die 100.000 x 263.250),core_power.rst
+core-q3,2026-12-25,09fe3d9 with gates 1 um off the macros (flow not committed),neuron_core,detailed route with 2 shorts (final report stopped),not measured,not measured,not measured,not measured,2,26325 (die 100.000 x 263.250),core_power.rst
+core-q4,2026-12-25,ade1cb1,neuron_core,GDS; sign-off slack clocks electrical and power only (43.5 mW),13.4,0,9.5,not measured,0,26325 (die 100.000 x 263.250),core_power.rst
+top-q1,2026-12-25,09fe3d9 with the top flow of release 1.1,kasai_nc,GDS on core-q4's routed views; sign-off slack clocks and electrical only,-0.2,-0.2,-2.4,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+top-q2,2026-12-25,ade1cb1 without the routed repair's list of barred cells,kasai_nc,GDS on core-q4's routed views; sign-off slack clocks and electrical only,7.3,0,11.7,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+top-q3,2026-12-25,top-q2 with kept setup margin 18 ps,kasai_nc,GDS on core-q4's routed views; sign-off slack clocks and electrical only,7.3,0,11.7,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+top-q4,2026-12-25,top-q2 with routed setup margin 26 ps,kasai_nc,GDS on core-q4's routed views (sign-off not run; the flow read the same setup as top-q2),not measured,not measured,not measured,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+top-q5,2026-12-25,d61f160 and ade1cb1,kasai_nc,GDS on core-q4's routed views; sign-off slack clocks and electrical only,21.7,0,10.0,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+top-q6,2026-12-25,b72c542,kasai_nc,GDS on core-q4's routed views; sign-off slack clocks and electrical only,19.0,0,15.3,not measured,not checked,255922 (die 230.904 x 1108.350),top_core_taps.rst
+core-r7,2026-12-25,b72c542,neuron_core,GDS; whole sign-off PASS in the fourth closing run (layout equal to core-q4),13.4,0,9.5,not measured,0,26325 (die 100.000 x 263.250),closing.rst
+top-r6,2026-12-25,b72c542,kasai_nc,GDS on core-r7's routed views; whole sign-off PASS in the fourth closing run (layout equal to top-q6),19.0,0,15.3,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
+flat-r9,2026-12-25,b72c542,kasai_nc flat with eight routed cores (layouts of core-r7 and top-r6; sign-off's parasitics),flat timing (func and shift at SS and FF) in the fourth closing run,13.4,0.0,9.5,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
