@@ -11,6 +11,37 @@ parasitics of the corner. The check then reads every view of a level back,
 once for each mode, and compares the top's south-edge ports with flat timing.
 *Kasai-NC integration notes*, section Hand-off views, gives what it judges.
 
+Layouts of release 1.2
+----------------------
+
+``make handoff`` ran in the clone of the closing run of commit b72c542, on its
+layouts and sign-off runs (core-r7 and top-r6) and its flat timing (flat-r9),
+in 7 minutes, and both levels pass::
+
+    hand-off neuron_core: every view read back, ports and arcs complete
+    hand-off kasai_nc: every view read back, ports and arcs complete
+
+=========================  ==========  ================================  ======================
+Ports                      Rows        view - (flat - wire), ps          wire, ps
+=========================  ==========  ================================  ======================
+inputs, setup              66          -2.8 to +3.1                      not taken off
+outputs, clock-to-output   66          -7.6 to -1.5                      2.7 to 6.4
+=========================  ==========  ================================  ======================
+
+Some rows, in ps::
+
+    port               kind     view ps  flat ps  wire ps  diff ps  flat endpoint
+    egress_data[0]     output    1058.8   1068.9      4.7     -5.4  u_station0.u_merge.g_port_pair.read_q$_SDFF_PP0_/QN
+    egress_valid       output    1061.5   1071.3      3.8     -6.0  u_station0.u_merge.g_port_pair.read_q$_SDFF_PP0_/QN
+    ingress_ready      output    1024.4   1035.9      3.9     -7.6  u_rst_sync/stage4_q$_DFF_P_/QN
+    egress_ready       setup     -398.5   -399.8      0.0      1.3  u_station0.u_merge.g_port_pair.out_valid[0]$_SDFF_PP0_/D
+    ingress_valid      setup     -416.7   -416.7      0.0      0.0  u_station0.u_fork.u_buffer.skid_valid$_SDFF_PP0_/D
+
+The check's session with all three corners loaded reads the top's ``func``
+setup at SS as +17.9 ps and hold at FF as +13.7 ps, against sign-off's +19.0
+and +15.3 ps, since that session takes the port delays from one reference
+register for all corners. The difference is no sign-off figure.
+
 Layouts of release 1.1
 ----------------------
 
