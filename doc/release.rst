@@ -1,6 +1,107 @@
 Kasai-NC releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section. It changes the core and the layout flows,
+and keeps the interface, the latencies (5 cycles in and 4 out) and the
+throughput of release 1.1. Every macro of ``neuron_core`` now takes its clock
+through a clock gate of its own, opened by the macro's enable (a read and a
+write gate for each bank). The core's scan chains take the flops behind one
+clock gate together, the macros' gates are set beside their macros and
+clocked one to three stages ahead of the registers, chosen per macro from its
+input slacks, and the top hangs each core on its band of the trunk itself
+instead of leaving it to the tree builder. The routed repair of the top now
+bars the cells that the flow bars, and aims at 25 ps of hold.
+
+Why
+~~~
+
+A core of release 1.1 spent 134.3 mW at the workload, and 91.0 mW of it was
+internal power on the macros' clock pins, which the macros' views charge at
+every edge while the enables were high in about 1% of the cycles. Placement,
+the tree and routing added 8,495 cells to a core, 3,553 of them hold buffers:
+1,644 on macro inputs, which need 50 ps of hold at every corner and were
+clocked after their registers, and 1,507 on scan steps, most of them from one
+gate's branch to another's. The records are ``runs/core_power.rst`` and, for
+the top on the new core views, ``runs/top_core_taps.rst``. The RTL change was
+reviewed before it was committed (*Kasai-NC design review*, rows G1 and G2).
+
+Runs behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the closing run, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit b72c542 on 2026-12-25. It gave SIGNOFF PASS at
+both levels (runs core-r7 and top-r6) and passed every own check: flat timing
+(flat-r9), the figures that the command does not measure, the layout checks,
+the four-state runs, scan shift of both levels and both latency bounds on the
+flat routed netlist (``runs/closing.rst``). On the same build the sign-off
+command then ran with ``--release`` at each level, and both runs passed (core
+29 checks, top 30, ``runs/release.rst``). ``make handoff`` built and read back
+the views of both levels from that build (``runs/handoff.rst``), and the bus
+plan's tables come from flat-r9.
+
+=====================================  ==================  ==================
+Figure                                 release 1.1         release 1.2
+=====================================  ==================  ==================
+core power at the workload (estimate)  134.3 mW            43.5 mW
+cluster power (estimate)               1,078.9 mW          353.1 mW
+core hold buffers                      3,553               952
+core cells, synthesized / placed       33,372 / 41,867     33,137 / 38,608
+cluster cells, placed                  347,006             322,206
+core setup at SS / hold at FF          +10.9 / +9.9 ps     +13.4 / +9.5 ps
+top setup at SS / hold at FF           +20.5 / +15.2 ps    +19.0 / +15.3 ps
+flat timing, whole design              +12.9 / +9.9 ps     +13.4 / +9.5 ps (in
+                                                                     the cores)
+port skew (clk), core / top            12.2 / 9.2 ps       16.5 / 17.5 ps
+static IR drop VDD, core / top         0.391% / 1.436%     0.284% / 0.782%
+SLVT share, core / top                 8.8% / 20.1%        8.5% / 26.9%
+mutants, core / top (all, control)     28/30, 19/20 /      28/30, 18/20 /
+                                       29/30, 20/20        28/30, 20/20
+ingress / egress latency               5 / 4 cycles        5 / 4 cycles
+=====================================  ==================  ==================
+
+Every figure of release 1.1 is kept or moves within its limit: utilization
+(60.0%), the channels (11.07 um), the throughput (8.00 and 6.00), coverage
+(100% outside the exclusions), scan shift of every chain, the four-state runs,
+equivalence and the hand-off read-back are unchanged. Port skew, the top's
+SLVT share and the control draw of the core's mutants moved within their
+limits, as the table shows. Flat timing reads no path worse than the sign-off
+of its level: the whole design's worst paths lie inside the cores at the
+core's own figures, and the top and boundary at the top's.
+
+Open and unchecked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs are the kit's fakeram views with a typical timing view only.
+  Every path through a memory, the power and the IR drop are estimates. The
+  power saved by the macro gates rests on these views, which charge a macro's
+  whole energy to its clock pin. A compiled SRAM gates its own clock when its
+  enable is low, so on real memories the saving would be smaller.
+* ASAP7's extraction rules hold one RC corner, so SS and FF read the same
+  wire parasitics. Flat timing does not run TT.
+* The hand-off views drive each output as a lumped load and leave out the
+  port net's resistive delay.
+* The 270 ps outside the event ports and the bump plan are assumptions about
+  the chip, which has not been timed or analysed with the cluster in it.
+* Mutants: in the sign-off command's draws, four survive in the core (1, 14,
+  96 and 106) and two in the top (13 and 22). Numbers 96 and 22 are caught by
+  the project's bound checkers, which the command's draw cannot run, and the
+  others are answered by reasoning in ``runs/mutants.rst``.
+* Registers whose data seldom changes still run on free clocks: 3,710 of a
+  core's 9,253 registers, 6.7 mW of its 6.9 mW of register power.
+* The flow's hold repairs leave most of a core's remaining hold buffers on
+  paths with 20 to 40 ps of hold in hand at sign-off. The flow reads these
+  paths worse than sign-off's extraction does, and the cause was not found.
+* The top's ``ring_clk`` now reaches its registers at 720 ps at SS, 472 ps in
+  release 1.1. The ring runs at 10 ns and keeps nanoseconds of slack, and the
+  cause was not looked into.
+* Port skew on ``clk`` rose in both levels (core 12.2 to 16.5 ps, top 9.2 to
+  17.5 ps, limit 34 ps), and its cause was not looked into.
+* No bench run times the ingress port while the spine is stalled and flits
+  with no destination arrive (review row P2).
+
 Release 1.1
 -----------
 

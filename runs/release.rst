@@ -1,6 +1,25 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+After the closing run of commit b72c542 (``runs/closing.rst``), the sign-off
+command ran once more at each level with ``--release`` on that run's clone and
+build: the same layouts, the ``runs/signoff.csv`` that the closing run had just
+written, and an empty ``signoff/pending``. The core ran first with ``-j 4``,
+beside the hand-off views, and the top after it with ``-j 6``, with the same
+commands as for release 1.1 below. Verdicts::
+
+    SIGNOFF PASS neuron_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kasai_nc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Against the closing run's whole runs, ``record`` passes at each level, and
+every other check gives the same figures: the core's setup +13.4 ps, hold
++9.5 ps and power 43.5 mW, the top's setup +19.0 ps, hold +15.3 ps, IR drop
+0.822% and power 353.1 mW. The core's run took 27 minutes and the top's
+57 minutes.
+
 Release 1.1
 -----------
 

@@ -13,32 +13,31 @@ memories and thresholds.
 <img src="runs/pictures/top_routed.png" alt="kasai_nc routed" height="360">
 
 **Signed off: SIGNOFF PASS at both levels** in one clean-checkout `make signoff`
-of commit e895b6d, with every own check passing ([runs/closing.rst](runs/closing.rst)).
-Since release 1.0 the registers of `u_station0` take the cluster's event
-inputs with no logic in front of them (RTL freeze at commit 2b58d1b), which
-raised the top's margins from +2.8 ps of setup and +0.4 ps of hold to +20.5
-and +15.2 ps ([runs/top_port_paths.rst](runs/top_port_paths.rst)). The
-latencies, the benches and the core are unchanged.
-**Release 1.1** is commit c2b1dec ([doc/release.rst](doc/release.rst)):
-`signoff run --release` passed at both
-levels on the build of that closing run (core 29 checks, top 30), and the
-hand-off views of both levels read back ([runs/release.rst](runs/release.rst),
-[runs/handoff.rst](runs/handoff.rst)).
-**Release 1.0** is commit 663d824, and
-`signoff run --release` passed at both levels on the build of its closing run
-([runs/release.rst](runs/release.rst)). Its RTL and layouts are rebuilt from
-its own checkout, in a folder of its own (not rerun since release 1.1):
+of commit b72c542, with every own check passing ([runs/closing.rst](runs/closing.rst)).
+Since release 1.1 every macro of the core takes its clock through a gate of its
+own (RTL freeze at commit 09fe3d9), which took the core's power at the
+workload from 134.3 to 43.5 mW. The core's scan chains follow its clock gates
+and its macros are clocked ahead of their registers, which took its hold
+buffers from 3,553 to 952 and its cells as placed from 41,867 to 38,608
+([runs/core_power.rst](runs/core_power.rst)). The top hangs each core on the
+trunk itself ([runs/top_core_taps.rst](runs/top_core_taps.rst)). The
+latencies, the throughput and the interface are unchanged.
+**Release 1.2** is the commit that adds its release notes ([doc/release.rst](doc/release.rst)).
+**Release 1.1** is commit c2b1dec and **release 1.0** is commit 663d824;
+`signoff run --release` passed at both levels on the build of each one's
+closing run ([runs/release.rst](runs/release.rst)). An earlier release is
+rebuilt from its own checkout, in a folder of its own (neither rebuild was
+rerun after its release):
 
-    git worktree add ../kasai-nc-1.0 663d824
-    cd ../kasai-nc-1.0 && make signoff
+    git worktree add ../kasai-nc-1.1 c2b1dec
+    cd ../kasai-nc-1.1 && make signoff
 
 ## Targets and results
 
 Every figure below is from the closing run: `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit e895b6d into an empty build folder
-([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r6
-and top-r5 and its flat timing is flat-r8 ([runs/runs.csv](runs/runs.csv)).
-The core's layout and figures equal those of core-r5 at release 1.0.
+from a clean checkout of commit b72c542 into an empty build folder
+([runs/closing.rst](runs/closing.rst)). Its whole sign-off runs are core-r7
+and top-r6 and its flat timing is flat-r9 ([runs/runs.csv](runs/runs.csv)).
 Slack is the sign-off command's, from the routed layout with extracted
 parasitics and 5% OCV, worst of the `func` and `shift` modes at SS, TT and FF.
 Figures that rest on the SRAMs' typical-only views (every path through a
@@ -46,25 +45,25 @@ macro, power and IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +10.9 ps, top +20.5 ps | core-r6, top-r5 |
-| hold, 8 ps uncertainty | >= 0 | core +9.9 ps, top +15.2 ps (FF) | core-r6, top-r5 |
-| flat timing across both levels | >= 0 | setup +12.9 ps (func SS), hold +9.9 ps (func FF), both inside the cores; top and boundary +20.5 / +15.2 ps | flat-r8 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
+| core clock at SS, 0.63 V, 100 C | 680 ps | setup slack: core +13.4 ps, top +19.0 ps | core-r7, top-r6 |
+| hold, 8 ps uncertainty | >= 0 | core +9.5 ps, top +15.3 ps (FF) | core-r7, top-r6 |
+| flat timing across both levels | >= 0 | setup +13.4 ps (func SS), hold +9.5 ps (func FF), both inside the cores; top and boundary +19.0 / +15.3 ps | flat-r9 ([doc/bus_plan.rst](doc/bus_plan.rst)) |
 | ingress latency to the farthest core | <= 6 cycles | 5 | top bench (RTL) and flat routed netlist |
 | egress latency from the farthest core | <= 6 cycles | 4 | top bench (RTL) and flat routed netlist |
-| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r6) |
-| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r6) |
-| SLVT share of cells | <= 32% | core 8.8%, top 20.1% (routed) | closing run, figures |
+| updates a cycle, conflict-free rows | 8 | 8.00 | core bench, workload run (core-r7) |
+| updates a cycle, random burst | 5 | 6.00 | core bench, workload run (core-r7) |
+| SLVT share of cells | <= 32% | core 8.5%, top 26.9% (routed) | closing run, figures |
 | core utilization at the floorplan | 60% | 60.0% | closing run, figures |
 | channels between pairs | <= 12 um | 11.07 um | closing run, figures |
-| skew at port registers, clk | 34 ps (5% of the period) | core 12.2 ps, top 9.2 ps | core-r6, top-r5 (sign-off clocks, func) |
-| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.391% / 0.371%, top 1.436% / 1.419% (VDD / VSS), estimates | core-r6, top-r5 |
-| router DRC and LVS | 0 | 0 at both levels | core-r6, top-r5 |
-| cells, core (estimate 34,000) | | 33,372 synthesized, 41,867 placed | core-r6 |
-| cells, top (estimate 28,000) | | 6,963 synthesized, 12,070 placed | top-r5 |
-| cells, cluster (about 300,000 as placed) | | 273,939 synthesized, 347,006 placed | core-r6, top-r5 |
-| power at the workload | | core 134.3 mW, cluster 1,078.9 mW, estimates | core-r6, top-r5 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 19, top 29 / 20 | core-r6, top-r5 |
-| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r6, top-r5 |
+| skew at port registers, clk | 34 ps (5% of the period) | core 16.5 ps, top 17.5 ps | core-r7, top-r6 (sign-off clocks, func) |
+| static IR drop per rail | 0.75% core, 2.25% top, 3% in all | core 0.284% / 0.269%, top 0.782% / 0.822% (VDD / VSS), estimates | core-r7, top-r6 |
+| router DRC and LVS | 0 | 0 at both levels | core-r7, top-r6 |
+| cells, core (estimate 34,000) | | 33,137 synthesized, 38,608 placed (952 hold buffers) | core-r7 |
+| cells, top (estimate 28,000) | | 7,224 synthesized, 13,342 placed | top-r6 |
+| cells, cluster (about 300,000 as placed) | | 272,320 synthesized, 322,206 placed | core-r7, top-r6 |
+| power at the workload | | core 43.5 mW, cluster 353.1 mW, estimates | core-r7, top-r6 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | core 28 / 18, top 28 / 20 | core-r7, top-r6 |
+| coverage, lines and branches | 90% | 100% of both outside the listed exclusions, both levels | core-r7, top-r6 |
 | scan shift through every chain at 10 ns | all pass | core 2 of 2, top 18 of 18 | closing run |
 
 The top holds only the spine, since the cores are hardened, so it has a
@@ -72,12 +71,15 @@ quarter of the estimated cells ([doc/specification.rst](doc/specification.rst),
 section Cell counts and lanes). Cell counts as placed include the clock trees
 and the repair and hold buffers, and leave out the tap cells. IR drop and
 power rest on the SRAMs' typical-only views and the specification's macro
-power estimates, with the macros' own Liberty clock-pin power on top.
+power estimates, with the macros' own Liberty clock-pin power on top. That
+clock-pin power is charged at every edge, which is why the macros' clock gates
+save so much ([runs/core_power.rst](runs/core_power.rst)); a compiled SRAM
+would gate its own clock, so on real memories the saving would be smaller.
 
 ## Status
 
 Closed: the RTL of both levels at full size with `LANES = 8`, frozen at
-commit 2b58d1b (the specification's section on RTL freeze); both benches,
+commit 09fe3d9 (the specification's section on RTL freeze); both benches,
 mutants and coverage at both levels; the Murphi models of the scatter-add
 pipeline and the spine; both levels synthesized, placed on the designed
 floorplan, clock-tree built, routed without router violations and written to
@@ -85,23 +87,35 @@ GDS; SIGNOFF PASS at both levels; the routed netlists proved equal to the RTL;
 flat timing across both levels in both modes at SS and FF; both latency bounds
 on the flat routed netlist; scan shift through every chain and the four-state
 reset runs at both levels; the hand-off views of both levels with their
-read-back check ([runs/handoff.rst](runs/handoff.rst)).
+read-back check ([runs/handoff.rst](runs/handoff.rst)); the core's power and
+cell targets of release 1.2 ([runs/core_power.rst](runs/core_power.rst)).
 
 Open:
 
-* The top's port paths now balance at about 22 ps between setup at SS and
-  hold at FF ([runs/top_port_paths.rst](runs/top_port_paths.rst)). Less clock
-  insertion at the top would widen that window further and was not tried.
-* Station 0 now takes a flit with no destination into its buffer before it
-  drops it, so while the spine is stalled such flits count against
-  `ingress_ready` (review row P2 in
-  [doc/design_review.rst](doc/design_review.rst)). No bench run times this.
 * The SRAMs are the kit's fakeram views with a typical timing view only, so
-  paths through them, power and IR drop are estimates. ASAP7's extraction
-  rules hold one RC corner.
-* Four mutants survive the benches (three in the core's draws, one in the
-  top's), each answered by reasoning in [runs/mutants.rst](runs/mutants.rst),
+  paths through them, power and IR drop are estimates, and the power saved by
+  the macros' clock gates rests on views that charge a macro's whole energy
+  to its clock pin. ASAP7's extraction rules hold one RC corner.
+* Six mutants survive the sign-off command's draws (1, 14, 96 and 106 in the
+  core's, 13 and 22 in the top's). Numbers 96 and 22 are caught by the
+  project's bound checkers (`make macro-clock-check-open`,
+  `make reset-bypass-check-open`), which the command's draw cannot run; the
+  others are answered by reasoning in [runs/mutants.rst](runs/mutants.rst),
   none proved equivalent.
+* 3,710 of a core's registers change in under 1% of the cycles on a free
+  clock (6.7 mW of its 6.9 mW of register power); clock gates for them were
+  estimated and not made.
+* Most of a core's remaining hold buffers sit on paths with 20 to 40 ps of
+  hold in hand at sign-off; the flow's repairs read these paths worse than
+  sign-off's extraction, and the cause was not found. The top's flow reads
+  one clock gate enable 14 ps better than sign-off.
+* Port skew on `clk` rose to 16.5 ps in the core and 17.5 ps at the top
+  (limit 34 ps), and the top's SLVT share to 26.9% (limit 32%); neither was
+  looked into further.
+* Station 0 takes a flit with no destination into its buffer before it drops
+  it, so while the spine is stalled such flits count against `ingress_ready`
+  (review row P2 in [doc/design_review.rst](doc/design_review.rst)). No bench
+  run times this.
 * The four-state runs, scan shift of the top and flat timing run in
   `make signoff`, outside CI.
 
@@ -115,8 +129,9 @@ It runs the sign-off command's lock, design, bench and coverage checks and its m
 check at both levels, the layout flow of both levels at full size to GDS, the
 project's layout checks, `signoff run --early` on each placed level,
 sign-off's macros, grid, routing and slack checks on each routed level, the
-equivalence proofs of the routed netlists, the core's scan shift and the
-latency counts on the flat routed netlist. Other targets:
+equivalence proofs of the routed netlists, the core's scan shift, the
+latency counts on the flat routed netlist, and the bound checkers of the macro
+clock gates and the reset bypass with their damaged copies. Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -139,6 +154,8 @@ latency counts on the flat routed netlist. Other targets:
 | `make handoff-damaged` | the hand-off check on three damaged copies of the top's views (an arc, a port, the slow view as the fast one), which it must fail |
 | `make bump-sources` | the bump feed points of the top's IR analysis |
 | `make model` | the Murphi models of the scatter-add pipeline and the spine (outside CI) |
+| `make core-power` | power by group and the core's hold and repair buffers by endpoint, from the core's sign-off run |
+| `make macro-clock-check`, `make reset-bypass-check` | the core bench with the bound checkers of the macro clock gates and of the reset bypass; the `-open` targets run them on a damaged copy, which must fail |
 
 `build/` holds every result and is rebuilt from committed files; a stage is
 redone when the content of its inputs changes.
@@ -153,9 +170,8 @@ whole `signoff run` of the core (`-j 4`) and of the top (`-j 6`), then
 the layout checks, the four-state runs, scan shift of the core and of the top,
 and `flat-latency`. Run times are those of one machine with 15 cores and
 depend on the machine and on what else runs on it. In the closing run of
-commit e895b6d the core's whole run took 31 minutes, the top's 66 and the
-whole command 132, beside a run of `.ci/run`, and the closing run of commit
-93b6acd took 121 minutes. `SIGNOFF_FLAGS` goes to both whole runs
+commit b72c542 the core's whole run took 28 minutes, the top's 58 and the
+whole command 113, beside a run of `.ci/run`. `SIGNOFF_FLAGS` goes to both whole runs
 (`--record`). The command refuses `--record` and `--release` together, so the
 release runs are whole runs of their own, one level at a time
 ([runs/release.rst](runs/release.rst)).
