@@ -4,7 +4,7 @@ Kasai-NC releases
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. It changes the core and the layout flows,
+Release 1.2 is commit 2e1d966. It changes the core and the layout flows,
 and keeps the interface, the latencies (5 cycles in and 4 out) and the
 throughput of release 1.1. Every macro of ``neuron_core`` now takes its clock
 through a clock gate of its own, opened by the macro's enable (a read and a

@@ -22,7 +22,7 @@ buffers from 3,553 to 952 and its cells as placed from 41,867 to 38,608
 ([runs/core_power.rst](runs/core_power.rst)). The top hangs each core on the
 trunk itself ([runs/top_core_taps.rst](runs/top_core_taps.rst)). The
 latencies, the throughput and the interface are unchanged.
-**Release 1.2** is the commit that adds its release notes ([doc/release.rst](doc/release.rst)).
+**Release 1.2** is commit 2e1d966 ([doc/release.rst](doc/release.rst)).
 **Release 1.1** is commit c2b1dec and **release 1.0** is commit 663d824;
 `signoff run --release` passed at both levels on the build of each one's
 closing run ([runs/release.rst](runs/release.rst)). An earlier release is
