@@ -17,6 +17,7 @@ include flow/handoff.mk
 include flow/latency.mk
 include model/model.mk
 include tb/four_state.mk
+include tb/station0_stall.mk
 include flow/signoff.mk
 
 # Lock, design, bench and coverage at each level (coverage since RTL freeze)
@@ -139,7 +140,7 @@ tests-after-flow: check early routed equivalence scan-shift-core scan-shift-swap
 
 ci:
 	$(MAKE) bench
-	$(MAKE) macro-clock-check macro-clock-check-open reset-bypass-check reset-bypass-check-open
+	$(MAKE) macro-clock-check macro-clock-check-open reset-bypass-check reset-bypass-check-open station0-stall station0-stall-open
 	$(MAKE) -j 3 mutants-core mutants-top flow
 	$(MAKE) -j 4 tests-after-flow
 

@@ -292,8 +292,11 @@ part of sign-off's bench and gate-level simulation checks at its level.
        the skid entry would add logic for a case that a router has no reason
        to send. The interface and the specification now say that such a flit
        takes a buffer entry until it reaches the head.
-     - No bench run times ingress under a stall with such flits. The
-       reviewer's own bench showed the case above.
+     - ``make station0-stall`` (station 0's bench: the case above with each
+       kind of flit without destination, and 5,000 random cycles a seed,
+       every cycle against the interface's rules), in CI, and
+       ``make station0-stall-open``, which must fail on a copy whose port
+       fork delivers a slot without its valid bit
    * - P3
      - The specification still said that station 0's egress output register
        drives ``egress_data`` and holds its flit through a multiplexer.
