@@ -19,6 +19,7 @@ include model/model.mk
 include tb/four_state.mk
 include tb/station0_stall.mk
 include flow/signoff.mk
+include flow/correlation.mk
 
 # Lock, design, bench and coverage at each level (coverage since RTL freeze)
 bench:
@@ -143,6 +144,7 @@ ci:
 	$(MAKE) macro-clock-check macro-clock-check-open reset-bypass-check reset-bypass-check-open station0-stall station0-stall-open
 	$(MAKE) -j 3 mutants-core mutants-top flow
 	$(MAKE) -j 4 tests-after-flow
+	$(MAKE) correlation-damaged CORE_CORRELATION_SIGNOFF=build/signoff/neuron_core.routed
 
 clean:
 	rm -rf build/*

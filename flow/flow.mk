@@ -121,7 +121,7 @@ CORE_ROUTE_CONFIG := $(CORE_FLOW_DIR)/neuron_core/route.mk
 CORE_ORFS_ROUTE := $(CORE_ORFS) DESIGN_CONFIG=$(CORE_ROUTE_CONFIG)
 CORE_CTS_INPUTS := $(CORE_CONFIG) $(CORE_ROUTE_CONFIG) $(CORE_SDC) \
     $(addprefix $(CORE_FLOW_DIR)/scripts/,dont_use.tcl tree_prepare.tcl tree_repair.tcl)
-CORE_ROUTE_INPUTS := $(CORE_CONFIG) $(CORE_ROUTE_CONFIG) $(CORE_FLOW_DIR)/scripts/dont_use.tcl
+CORE_ROUTE_INPUTS := $(CORE_CONFIG) $(CORE_ROUTE_CONFIG) $(CORE_FLOW_DIR)/scripts/dont_use.tcl $(TOOLS_DIR)/routed_repair.tcl
 $(eval $(call content_stamp,cts,$(CORE_CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(CORE_ROUTE_INPUTS)))
 $(eval $(call content_stamp,final,$(CORE_CONFIG) $(CORE_ROUTE_CONFIG)))
@@ -144,7 +144,7 @@ $(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/route.sha
 
 route-core: $(CORE_RESULTS)/5_route.odb
 
-$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb $(CORE_STAMPS)/route.sha
 	$(CORE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report with the DEF and netlist, and the GDS merged by KLayout
@@ -167,3 +167,28 @@ $(CORE_ROUTED_VIEW_FILES) &: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW
 	    RESULTS_DIR=$(CORE_RESULTS) VIEWS_DIR=$(CORE_ROUTED_VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(CORE_SDC) \
 	    $(call pnr_script,$(CORE_FLOW_DIR)/scripts/routed_views.tcl) > $(CORE_REPORTS)/6_views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# Last reading of the routed core: each mode and corner in a session of its own, on OpenROAD's
+# extraction, as sign-off reads it
+TIMING_MODES := func shift
+TIMING_CORNERS := SS TT FF
+CORE_TIMING := $(CORE_BUILD)/timing
+CORE_TIMING_FILES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(CORE_TIMING)/$(mode)_$(corner).tsv))
+
+.PHONY: timing-core
+
+timing-core: $(CORE_TIMING_FILES)
+
+$(CORE_TIMING_FILES) &: $(CORE_RESULTS)/6_final.gds $(addprefix $(CORE_FLOW_DIR)/scripts/,routed_timing.tcl routed_extract.tcl via_resistance.tcl) \
+        $(foreach mode,$(TIMING_MODES),$(CORE_REPO_DIR)/constraints/neuron_core_$(mode).sdc)
+	rm -rf $(CORE_TIMING) && mkdir -p $(CORE_TIMING)
+	EXTRACT_BLOCK_LEFS="$(foreach macro,$(CORE_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)" EXTRACT_DEF=$(CORE_RESULTS)/6_final.def \
+	    EXTRACT_SPEF=$(CORE_TIMING)/6_final.spef openroad -exit -no_splash $(CORE_FLOW_DIR)/scripts/routed_extract.tcl \
+	    > $(CORE_TIMING)/extract.log 2>&1
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    TIMING_DB=$(CORE_RESULTS)/6_final.odb TIMING_SPEF=$(CORE_TIMING)/6_final.spef TIMING_LIBS=$(CORE_TIMING)/lib \
+	    TIMING_BLOCK_LIBS="$(foreach macro,$(CORE_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)" \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=$(CORE_REPO_DIR)/constraints/neuron_core_$$mode.sdc \
+	    TIMING_OUT=$(CORE_TIMING)/$${mode}_$$corner.tsv \
+	    $(call pnr_script,$(CORE_FLOW_DIR)/scripts/routed_timing.tcl) > $(CORE_TIMING)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done

@@ -127,7 +127,7 @@ TOP_ORFS_ROUTE := $(TOP_ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
 TOP_ROUTED_CORE := $(TOP_CORE_ROUTED_LEF) $(TOP_CORE_ROUTED_LIB_SLOW) $(TOP_CORE_ROUTED_LIB_FAST)
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(TOP_ROUTED_CORE) \
     $(addprefix $(TOP_SCRIPTS)/,dont_use.tcl top_geometry.tcl tree_prepare.tcl spine_trunk.tcl tree_repair.tcl)
-TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl $(TOP_SCRIPTS)/port_reference.tcl \
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SCRIPTS)/dont_use.tcl \
     $(TOOLS_DIR)/quiet_nets.tcl $(TOOLS_DIR)/routed_repair.tcl
 $(eval $(call top_content_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_content_stamp,route,$(TOP_ROUTE_INPUTS)))
@@ -153,11 +153,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
-# Detailed routing runs once without its repair, so that the register that the port budgets
-# count from can be picked on the routed layout, and again with it (flow/scripts/port_reference.tcl).
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS_ROUTE) do-5_2_route POST_DETAIL_ROUTE_TCL=
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_SCRIPTS)/port_reference.tcl RUN_LOG_NAME_STEM=5_2_port_reference
+# The routed repair picks the register that the port budgets count from again on the extracted
+# layout before it repairs.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top: $(TOP_RESULTS)/6_final.gds
@@ -165,3 +163,26 @@ final-top: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_ORFS_ROUTE) do-finish
 	$(TOP_ORFS_ROUTE) do-gds
+
+# Last reading of the routed top: each mode and corner in a session of its own, on OpenROAD's
+# extraction, with the routed core's view of that corner
+TOP_TIMING := $(TOP_BUILD)/timing
+TOP_TIMING_FILES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TOP_TIMING)/$(mode)_$(corner).tsv))
+
+.PHONY: timing-top
+
+timing-top: $(TOP_TIMING_FILES)
+
+$(TOP_TIMING_FILES) &: $(TOP_RESULTS)/6_final.gds $(CORE_ROUTED_VIEW_FILES) \
+        $(addprefix $(TOP_SCRIPTS)/,routed_timing.tcl routed_extract.tcl via_resistance.tcl) $(foreach mode,$(TIMING_MODES),$(TOP_REPO_DIR)/constraints/kasai_nc_$(mode).sdc)
+	rm -rf $(TOP_TIMING) && mkdir -p $(TOP_TIMING)
+	EXTRACT_BLOCK_LEFS=$(TOP_CORE_ROUTED_LEF) EXTRACT_DEF=$(TOP_RESULTS)/6_final.def \
+	    EXTRACT_SPEF=$(TOP_TIMING)/6_final.spef openroad -exit -no_splash $(TOP_SCRIPTS)/routed_extract.tcl \
+	    > $(TOP_TIMING)/extract.log 2>&1
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SPEF=$(TOP_TIMING)/6_final.spef TIMING_LIBS=$(TOP_TIMING)/lib \
+	    TIMING_BLOCK_LIBS=$(CORE_ROUTED_VIEWS)/neuron_core_$$corner.lib \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC=$(TOP_REPO_DIR)/constraints/kasai_nc_$$mode.sdc \
+	    TIMING_OUT=$(TOP_TIMING)/$${mode}_$$corner.tsv \
+	    $(call pnr_script,$(TOP_SCRIPTS)/routed_timing.tcl) > $(TOP_TIMING)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done

@@ -17,10 +17,15 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_CORE_ROUTED_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_CORE_ROUTED_LIB_FAST)
-# Hold is repaired again on extracted wires after routing, with ROUTED_HOLD_MARGIN, and a hold
-# buffer put in before then is never taken out. With a margin of 10 ps here the ingress paths
-# came out of routing with 29 ps of hold in hand at FF and 8 ps short of setup at SS.
-export HOLD_SLACK_MARGIN = 0
+
+# Hold margins by stage
+# Hold is repaired again on extracted wires after routing, and a buffer put in before then is
+# never taken out. Against sign-off on release 1.2's layout (runs/correlation.rst), the tree
+# stage read hold at register data near the worst 4.9 ps better with 12.0 ps of spread, and
+# scan inputs 7.5 ps worse. The tree stage repairs only misses beyond about twice that spread
+# below sign-off's aim of 10 ps.
+export TREE_HOLD_MARGIN = -14
+export TREE_MEMORY_HOLD_GOAL = 0
 
 # Clock tree
 # The cores' views give the insertion delay inside them (max_clock_tree_path), which the tree
@@ -49,16 +54,26 @@ export TREE_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
 # The hook lies in tools/ because its command is not one of OpenROAD's.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/quiet_nets.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# No repair on the global routes. There the spine hops from u_station1 into u_station0's egress
+# registers read 65 to 83 ps short, and the repair, which sizes the whole top together, swapped
+# 2,168 cells and took SLVT from 12% to 29% of the cells. On the routed top the same hops missed
+# by 38 ps, and the routed repair mended them with 340 cells (SLVT 12.7%, top-t3).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair on the routed top, before fill
 # The routing stage keeps only its own variables, so the hook gets its values under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
-# Every event input of station 0 reaches its registers through at most two gates, so the hold
-# buffers of one port path delay no longer path, and the port paths balance at 15 to 20 ps of
-# setup at SS and hold at FF. The repair's hold margin is set near that balance; the routed
-# repair reads hold about 10 ps better than sign-off does (20 ps here gave +10.0 ps there).
-export ROUTED_HOLD_MARGIN = 25
-export ROUTED_SETUP_MARGIN = 20
+# The repair reads hold at the ingress registers of u_station0 7.6 ps better than sign-off
+# (16.0 against +8.4 ps in top-t3). Its session holds both corners, so the port delays count
+# from one register for both, and at FF that register lies later than the one at sign-off's FF
+# mean. Elsewhere its own extraction reads hold within 5 ps of sign-off's OpenROAD extraction,
+# register data near the worst 1.5 ps better with 4.5 ps of spread (runs/correlation.rst).
+# Release 1.2 aimed at 25 ps for +15.3 ps; this aims at sign-off's 10 ps plus the port offset and
+# 1.4 ps.
+export ROUTED_HOLD_MARGIN = 19
+export ROUTED_SETUP_MARGIN = 14
 export ROUTED_KEPT_SETUP_MARGIN = 12
 export ROUTED_DONT_USE = $(DONT_USE_CELLS)
 export ROUTED_RCX_RULES = $(RCX_RULES)
+export ROUTED_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc
+export ROUTED_AREA_PER_PERIOD = 20

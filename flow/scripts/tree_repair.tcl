@@ -208,7 +208,7 @@ proc worst_slacks {pins} {
     return [list $hold $setup]
 }
 
-set hold_goal $::env(HOLD_SLACK_MARGIN)
+set hold_goal $::env(TREE_MEMORY_HOLD_GOAL)
 set setup_guard 100
 for {set pass 0} {$pass < 8} {incr pass} {
     set moved 0
@@ -238,6 +238,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
 report_clock_skew -digits 1
 
 # Repair
+# Hold is read here on placement estimates, so only misses beyond their scatter are repaired;
+# the routed repair takes the rest on extracted wires.
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
