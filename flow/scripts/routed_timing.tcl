@@ -46,6 +46,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# Register that each clock's port delays count from, for comparison with sign-off's
+foreach clock [all_clocks] {
+    set side [at_mean_arrival $clock]
+    set index [lsearch -exact $side -reference_pin]
+    if {$index >= 0} {
+        set pin [lindex $side [expr {$index + 1}]]
+        puts [format "port reference %s: %s at %.1f ps, mean %.1f ps" [get_name $clock] [get_full_name $pin] \
+            [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}] \
+            [mean_clock_arrival $clock]]
+    }
+}
+
 # Every endpoint's worst slack
 set out [open $::env(TIMING_OUT).part w]
 foreach {check side} {setup max hold min} {
