@@ -23,6 +23,45 @@ set ::clock_tree_built 1
 read_sdc $::env(ROUTED_SDC)
 set_propagated_clock [all_clocks]
 
+# Port references by corner
+# With both corners in one session the constraints count the port delays from one register,
+# chosen between the two corners' means, which lay up to 17 ps from sign-off's at FF on the
+# ingress paths of the top. The register nearest each corner's own mean is named here, in the
+# way the constraints' helper finds the mean, and the constraints are read once more with it.
+# Registers on the port registers' own branches (ROUTED_REFERENCE_AVOID) are passed over: such a
+# reference gave the ingress paths 8 ps of reconvergence credit that sign-off, whose pick at the
+# mean fell in another station, did not give.
+if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "routed repair: the constraints' clock arrival helper is not loaded"
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $name] {
+        set mean [::clock_arrival::mean $pins]
+        set best ""
+        dict for {pin time} $pins {
+            set skip 0
+            foreach pattern $::env(ROUTED_REFERENCE_AVOID) {
+                if {[string match $pattern [get_full_name $pin]]} {
+                    set skip 1
+                }
+            }
+            if {$skip} {
+                continue
+            }
+            set gap [expr {abs($time - $mean)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $pin
+                set best_gap $gap
+            }
+        }
+        set ::flow_port_reference($name,$corner) [get_full_name $best]
+        puts [format "Port reference of %s at %s: %s, %.1f ps from the mean" $name $corner [get_full_name $best] $best_gap]
+    }
+}
+read_sdc $::env(ROUTED_SDC)
+set_propagated_clock [all_clocks]
+
 # The routing stage does not carry the flow's list of barred cells. Without it the repair put
 # delay cells (HB1xp67, 74 ps at SS) for the hold of u_station1's own registers on the stem of
 # its staged reset, which also feeds a clock gate enable in u_station2 (+7.3 ps at sign-off).
@@ -37,4 +76,4 @@ if {[info exists ::env(ROUTED_AREA_PER_PERIOD)]} {
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 3 \
     -rounds 6 -more_rounds -all_gains -extract_args $extraction
 repair_routed_timing -setup_margin $::env(ROUTED_KEPT_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -rounds 3 -all_gains -extract_args $extraction
+    -rounds 6 -more_rounds -all_gains -extract_args $extraction
