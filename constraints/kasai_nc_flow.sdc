@@ -26,19 +26,37 @@ source /opt/signoff/sdc.tcl
 set event_inputs [get_ports {ingress_valid ingress_data[*] egress_ready}]
 set event_outputs [get_ports {ingress_ready egress_valid egress_data[*]}]
 set router_side [at_mean_arrival clk]
-set_input_delay {*}$router_side -max 270 $event_inputs
-set_input_delay {*}$router_side -min 0 $event_inputs
-set_output_delay {*}$router_side -max 270 $event_outputs
-set_output_delay {*}$router_side -min 0 $event_outputs
+# A session that holds both corners counts these delays from one register for both. Where the
+# routed repair has named the register at each corner's own mean, the late delays count from the
+# slow corner's and the early ones from the fast corner's, as sign-off counts them corner by corner.
+set router_side_late $router_side
+set router_side_early $router_side
+if {[info exists ::flow_port_reference(clk,slow)]} {
+    set router_side_late [list -clock clk -reference_pin [get_pins $::flow_port_reference(clk,slow)]]
+    set router_side_early [list -clock clk -reference_pin [get_pins $::flow_port_reference(clk,fast)]]
+}
+set_input_delay {*}$router_side_late -max 270 $event_inputs
+set_input_delay {*}$router_side_early -min 0 $event_inputs
+set_output_delay {*}$router_side_late -max 270 $event_outputs
+set_output_delay {*}$router_side_early -min 0 $event_outputs
 
 # Ring on ring_clk
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 set ring_side [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_side -max 5000 $ring_inputs
-set_input_delay {*}$ring_side -min 0 $ring_inputs
-set_output_delay {*}$ring_side -max 5000 $ring_outputs
-set_output_delay {*}$ring_side -min 0 $ring_outputs
+# A session that holds both corners counts these delays from one register for both. Where the
+# routed repair has named the register at each corner's own mean, the late delays count from the
+# slow corner's and the early ones from the fast corner's, as sign-off counts them corner by corner.
+set ring_side_late $ring_side
+set ring_side_early $ring_side
+if {[info exists ::flow_port_reference(ring_clk,slow)]} {
+    set ring_side_late [list -clock ring_clk -reference_pin [get_pins $::flow_port_reference(ring_clk,slow)]]
+    set ring_side_early [list -clock ring_clk -reference_pin [get_pins $::flow_port_reference(ring_clk,fast)]]
+}
+set_input_delay {*}$ring_side_late -max 5000 $ring_inputs
+set_input_delay {*}$ring_side_early -min 0 $ring_inputs
+set_output_delay {*}$ring_side_late -max 5000 $ring_outputs
+set_output_delay {*}$ring_side_early -min 0 $ring_outputs
 
 # Scan pins, idle in this mode
 # Even chains run on the core clock and odd chains on the ring clock.
@@ -53,14 +71,14 @@ for {set chain 0} {$chain < 18} {incr chain 2} {
     lappend ring_scan_in "scan_in\[$ring_chain\]"
     lappend ring_scan_out "scan_out\[$ring_chain\]"
 }
-set_input_delay {*}$router_side -max 270 [get_ports $core_scan_in]
-set_input_delay {*}$router_side -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$router_side -max 270 [get_ports $core_scan_out]
-set_output_delay {*}$router_side -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_side -max 5000 [get_ports $ring_scan_in]
-set_input_delay {*}$ring_side -min 0 [get_ports $ring_scan_in]
-set_output_delay {*}$ring_side -max 5000 [get_ports $ring_scan_out]
-set_output_delay {*}$ring_side -min 0 [get_ports $ring_scan_out]
+set_input_delay {*}$router_side_late -max 270 [get_ports $core_scan_in]
+set_input_delay {*}$router_side_early -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$router_side_late -max 270 [get_ports $core_scan_out]
+set_output_delay {*}$router_side_early -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_side_late -max 5000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_side_early -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_side_late -max 5000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_side_early -min 0 [get_ports $ring_scan_out]
 # The core clock chains carry data only under the 10 ns shift clock, which spans 14 core periods,
 # and their far ends lie up to 900 um from the ports.
 set_multicycle_path -setup 14 -from [get_ports $core_scan_in]
@@ -73,8 +91,8 @@ set_multicycle_path -hold 13 -to [get_ports $core_scan_out]
 # test_mode only selects the raw resets in the synchronizers and never changes in a mode, and
 # left free it would put the raw resets on the ring outputs under the reset bound below.
 set_case_analysis 0 [get_ports test_mode]
-set_input_delay {*}$router_side -max 270 [get_ports scan_en]
-set_input_delay {*}$router_side -min 0 [get_ports scan_en]
+set_input_delay {*}$router_side_late -max 270 [get_ports scan_en]
+set_input_delay {*}$router_side_early -min 0 [get_ports scan_en]
 # scan_en changes only under the 10 ns shift clock, which spans 14 core periods.
 set_multicycle_path -setup 14 -from [get_ports scan_en]
 # Hold of the same paths is checked at the launching edge, as in shift mode.

@@ -28,33 +28,51 @@ source /opt/signoff/sdc.tcl
 set event_inputs [get_ports {event_in_valid event_in_data[*] event_out_ready}]
 set event_outputs [get_ports {event_in_ready event_out_valid event_out_data[*]}]
 set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside -max 408 $event_inputs
-set_input_delay {*}$core_outside -min 0 $event_inputs
-set_output_delay {*}$core_outside -max 408 $event_outputs
-set_output_delay {*}$core_outside -min 0 $event_outputs
+# A session that holds both corners counts these delays from one register for both. Where the
+# routed repair has named the register at each corner's own mean, the late delays count from the
+# slow corner's and the early ones from the fast corner's, as sign-off counts them corner by corner.
+set core_outside_late $core_outside
+set core_outside_early $core_outside
+if {[info exists ::flow_port_reference(clk,slow)]} {
+    set core_outside_late [list -clock clk -reference_pin [get_pins $::flow_port_reference(clk,slow)]]
+    set core_outside_early [list -clock clk -reference_pin [get_pins $::flow_port_reference(clk,fast)]]
+}
+set_input_delay {*}$core_outside_late -max 408 $event_inputs
+set_input_delay {*}$core_outside_early -min 0 $event_inputs
+set_output_delay {*}$core_outside_late -max 408 $event_outputs
+set_output_delay {*}$core_outside_early -min 0 $event_outputs
 
 # Ring interface on ring_clk
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 6000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 6000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+# A session that holds both corners counts these delays from one register for both. Where the
+# routed repair has named the register at each corner's own mean, the late delays count from the
+# slow corner's and the early ones from the fast corner's, as sign-off counts them corner by corner.
+set ring_outside_late $ring_outside
+set ring_outside_early $ring_outside
+if {[info exists ::flow_port_reference(ring_clk,slow)]} {
+    set ring_outside_late [list -clock ring_clk -reference_pin [get_pins $::flow_port_reference(ring_clk,slow)]]
+    set ring_outside_early [list -clock ring_clk -reference_pin [get_pins $::flow_port_reference(ring_clk,fast)]]
+}
+set_input_delay {*}$ring_outside_late -max 6000 $ring_inputs
+set_input_delay {*}$ring_outside_early -min 0 $ring_inputs
+set_output_delay {*}$ring_outside_late -max 6000 $ring_outputs
+set_output_delay {*}$ring_outside_early -min 0 $ring_outputs
 
 # Scan pins, idle in this mode
-set_input_delay {*}$core_outside -max 408 [get_ports scan_in[0]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[0]]
-set_output_delay {*}$core_outside -max 408 [get_ports scan_out[0]]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out[0]]
-set_input_delay {*}$ring_outside -max 6000 [get_ports scan_in[1]]
-set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[1]]
-set_output_delay {*}$ring_outside -max 6000 [get_ports scan_out[1]]
-set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[1]]
+set_input_delay {*}$core_outside_late -max 408 [get_ports scan_in[0]]
+set_input_delay {*}$core_outside_early -min 0 [get_ports scan_in[0]]
+set_output_delay {*}$core_outside_late -max 408 [get_ports scan_out[0]]
+set_output_delay {*}$core_outside_early -min 0 [get_ports scan_out[0]]
+set_input_delay {*}$ring_outside_late -max 6000 [get_ports scan_in[1]]
+set_input_delay {*}$ring_outside_early -min 0 [get_ports scan_in[1]]
+set_output_delay {*}$ring_outside_late -max 6000 [get_ports scan_out[1]]
+set_output_delay {*}$ring_outside_early -min 0 [get_ports scan_out[1]]
 
 # Test pins
-set_input_delay {*}$core_outside -max 408 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside_late -max 408 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside_early -min 0 [get_ports {scan_en test_mode}]
 # scan_en and test_mode change only under the 10 ns shift clock, which spans 14 core periods,
 # so their paths into registers of either clock get that long; hold stays as timed.
 set_max_delay 9520 -from [get_ports {scan_en test_mode}]

@@ -63,16 +63,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair on the routed top, before fill
 # The routing stage keeps only its own variables, so the hook gets its values under names of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_REPO_DIR)/tools/routed_repair.tcl
-# The repair reads hold at the ingress registers of u_station0 7.6 ps better than sign-off
-# (16.0 against +8.4 ps in top-t3). Its session holds both corners, so the port delays count
-# from one register for both, and at FF that register lies later than the one at sign-off's FF
-# mean. Elsewhere its own extraction reads hold within 5 ps of sign-off's OpenROAD extraction,
-# register data near the worst 1.5 ps better with 4.5 ps of spread (runs/correlation.rst).
-# Release 1.2 aimed at 25 ps for +15.3 ps; this aims at sign-off's 10 ps plus the port offset and
-# 1.4 ps.
-export ROUTED_HOLD_MARGIN = 19
-export ROUTED_SETUP_MARGIN = 14
-export ROUTED_KEPT_SETUP_MARGIN = 12
+# The repair reads its own extraction, not OpenROAD's, which sign-off reads. On top-u1 it ended
+# at +15.9 ps of setup where OpenROAD's extraction gave +3.3 ps on the spine hop into
+# u_station2.u_merge.g_gated.main_data[47], so setup is first repaired to sign-off's 10 ps plus
+# that 12.6 ps and 2 ps. The early port delays count from the register at the fast corner's
+# mean outside u_station0, which gets no reconvergence credit on the ingress paths, as at
+# sign-off. Even so the repair's extraction read the ingress hold 11.6 to 12.9 ps better than
+# OpenROAD's (top-u3, top-u4), since it reads the spine's clock trunk faster, and the ingress
+# setup about as much worse. The ingress paths sit between setup and hold, so the hold repair
+# aims at sign-off's 10 ps plus that offset and 2 ps and keeps only 6 ps of setup, which sign-off
+# reads about 4 ps better there (top-u6: +10.8 ps). Release 1.2 aimed at 20 and 25 ps.
+export ROUTED_HOLD_MARGIN = 25
+export ROUTED_SETUP_MARGIN = 25
+export ROUTED_KEPT_SETUP_MARGIN = 6
+export ROUTED_REFERENCE_AVOID = u_station0.*
 export ROUTED_DONT_USE = $(DONT_USE_CELLS)
 export ROUTED_RCX_RULES = $(RCX_RULES)
 export ROUTED_SDC = $(TOP_REPO_DIR)/constraints/kasai_nc_flow.sdc

@@ -50,3 +50,5 @@ export ROUTED_KEPT_SETUP_MARGIN = 10
 export ROUTED_DONT_USE = $(DONT_USE_CELLS)
 export ROUTED_RCX_RULES = $(RCX_RULES)
 export ROUTED_SDC = $(CORE_REPO_DIR)/constraints/neuron_core_flow.sdc
+# No register is passed over as the port reference in the core.
+export ROUTED_REFERENCE_AVOID =
