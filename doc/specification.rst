@@ -594,9 +594,13 @@ than estimated.
 The port budgets count from a reference register at the mean clock arrival,
 and every stage after the tree carries that register in its constraints. A
 register picked on the placement's estimates lay 27 ps before the routed mean,
-so the repairs saw the port paths 27 ps better in setup than sign-off did. The
-flow therefore routes twice. The register is picked on the first, unrepaired
-routes, and the second run, whose routes are the same, repairs against it.
+so the routed repair reads the constraints again on its own extraction before
+it repairs. Its session holds both corners, so it names the register at each
+corner's own mean, and the late port delays count from the slow corner's and
+the early ones from the fast corner's, as sign-off counts them one corner at a
+time. At the top it passes over the registers of ``u_station0``, whose branch
+the ingress registers share, so that the ingress paths get no reconvergence
+credit that sign-off would not give (section Repair margins).
 On run top-r6 (the closing run of commit b72c542) the mean clock arrival at
 the top's registers is 724 ps at SS, 579 ps at TT and 498 ps at FF, and port
 skew on ``clk`` in ``func`` is at most 17.5 ps against a limit of 34 ps. The
@@ -747,6 +751,31 @@ over capacity, up to 211%), 13,000 of them around the inner column, because
 macro beside its top, global routing after placement overflows by 49 tracks,
 with 109% at the worst spot (see *Kasai-NC design review*, R7, and the run
 records).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Hold is repaired once on extracted wires, after detailed routing, at both
+levels. Against sign-off, the estimates after the tree read hold at the
+registers near the worst with about 9 ps of spread in the core and 12 ps at the
+top, and the core's global routes with 5.6 ps, and a hold buffer put in on a low
+reading is never taken out. So the core's tree stage repairs only hold misses
+beyond -10 ps and its global routing stage beyond -3 ps, and the top's tree
+stage beyond -14 ps. The top makes no repair on its global routes, where the
+spine hops from ``u_station1`` into ``u_station0`` read 65 to 83 ps short and a
+repair of the whole top took SLVT from 12% to 29% of its cells.
+
+The routed repair reads the layout tool's own extraction. In the core that
+reading lies within 0.6 ps of sign-off's at registers and scan inputs and 1.9 ps
+better at the memory pins, and the repair ends about 2.3 ps over its aim, so
+its hold aims at sign-off's 8 ps. At the top it reads the long wires of the
+spine faster than OpenROAD's extraction does: a spine hop 12.6 ps better in
+setup, and the ingress registers of ``u_station0`` 11.6 to 12.9 ps better in
+hold and about as much worse in setup, since it reads the clock trunk up the
+spine faster. So the top's routed repair takes setup to 25 ps first, and then
+hold to 25 ps while it keeps 6 ps of setup. The flow's last reading times each
+mode and corner in a session of its own on OpenROAD's extraction of the routed
+DEF, as sign-off does. The measurements are in ``runs/correlation.rst``.
 
 Strip and channels
 ~~~~~~~~~~~~~~~~~~

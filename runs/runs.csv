@@ -48,3 +48,12 @@ top-q6,2026-12-25,b72c542,kasai_nc,GDS on core-q4's routed views; sign-off slack
 core-r7,2026-12-25,b72c542,neuron_core,GDS; whole sign-off PASS in the fourth closing run (layout equal to core-q4),13.4,0,9.5,not measured,0,26325 (die 100.000 x 263.250),closing.rst
 top-r6,2026-12-25,b72c542,kasai_nc,GDS on core-r7's routed views; whole sign-off PASS in the fourth closing run (layout equal to top-q6),19.0,0,15.3,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
 flat-r9,2026-12-25,b72c542,kasai_nc flat with eight routed cores (layouts of core-r7 and top-r6; sign-off's parasitics),flat timing (func and shift at SS and FF) in the fourth closing run,13.4,0.0,9.5,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
+core-s1b,2026-12-25,b3507b7 with routed hold margin 10,neuron_core,GDS; sign-off slack and clocks only,16.1,0,12.1,not measured,not checked,26325 (die 100.000 x 263.250),correlation.rst
+core-s2,2026-12-25,b3507b7 before its hook read the extraction for the port reference,neuron_core,GDS; sign-off slack and clocks only,17.0,0,10.5,not measured,not checked,26325 (die 100.000 x 263.250),correlation.rst
+core-s3,2026-12-25,core-s2 with a tree skew bound of 20 ps,neuron_core,GDS; flow only (routed repair read -27.8 ps of setup before repair),not measured,not measured,not measured,not measured,not checked,26325 (die 100.000 x 263.250),correlation.rst
+core-s4,2026-12-25,b3507b7 with delay cells allowed,neuron_core,GDS; flow only (routed repair read +20.4 / +10.2 ps),not measured,not measured,not measured,not measured,not checked,26325 (die 100.000 x 263.250),correlation.rst
+top-t1,2026-12-25,b3507b7 with repair on global routes and routed hold margin 12,kasai_nc,GDS on core-s1's views; sign-off slack and clocks only,15.1,0,7.0,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-t2,2026-12-25,top-t1 with power recovery after global routing,kasai_nc,stopped in global routing (STA-0103),not measured,not measured,not measured,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-t3,2026-12-25,top-t1 without repair on global routes and routed hold margin 16,kasai_nc,GDS on core-s1's views; sign-off slack and clocks only,14.1,0,8.4,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+core-c6,2026-12-25,b3507b7,neuron_core,GDS; whole sign-off PASS (28) in a closing run stopped at the top,17.0,0,10.5,not measured,0,26325 (die 100.000 x 263.250),correlation.rst
+top-c6,2026-12-25,b3507b7,kasai_nc,GDS on core-c6's views; sign-off slack in CI's dry run failed (hold at ingress),-2.4,-2.4,-12.7,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
