@@ -1,6 +1,121 @@
 Kasai-NC releases
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit {RELCOMMIT}. It changes the layout flows and their
+records, and keeps the RTL, the interface, the latencies (5 cycles in and 4
+out) and the throughput of release 1.2. Hold is now repaired once, on extracted
+wires after routing, at both levels; the earlier stages repair only misses
+beyond their measured scatter. The top makes no repair on its global routes.
+The routed repair reads the constraints again on its extraction and counts the
+late port delays from the register at the slow corner's mean and the early
+ones from the register at the fast corner's mean, and its margins come from
+the measured offsets between its extraction and sign-off's. The flow's last
+reading of each routed level (``make timing-core``, ``make timing-top``) times
+every mode and corner in a session of its own on OpenROAD's extraction, as
+sign-off does, and ``make correlation-core`` and ``make correlation-top`` set
+every stage's reading against sign-off's, endpoint by endpoint. A bench of
+station 0 now times review row P2 (``make station0-stall``, in CI).
+
+Why
+~~~
+
+Release 1.2 listed figures whose cause was not found: most of a core's hold
+buffers on paths with 20 to 40 ps of hold at sign-off, a top whose routed
+repair read hold 10 ps better than sign-off and held 2,167 hold buffers and
+26.9% SLVT cells, and clock figures that had moved. The record
+``runs/correlation.rst`` measured each stage against sign-off and found the
+causes: hold buffers put in at three stages on estimates that scatter by 5 to
+9 ps an endpoint, port delays counted from one register for both corners, the
+layout tool's own extraction, which reads the top's spine faster than
+OpenROAD's, and at the top a repair on the global routes that resized the
+whole level for spine hops that read 65 to 83 ps short there.
+``runs/clock_figures.rst`` traces the clock figures.
+
+Runs behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the closing run, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit ebd319c on 2026-12-25. It gave SIGNOFF PASS at
+both levels (runs core-r8 and top-r7) and passed every own check: flat timing
+(flat-r10), the figures that the command does not measure, the layout checks,
+the four-state runs, scan shift of both levels and both latency bounds on the
+flat routed netlist (``runs/closing.rst``). On the same build the sign-off
+command then ran with ``--release`` at each level ({RELEASE_VERDICTS},
+``runs/release.rst``), and ``make handoff`` built and read back the views of
+both levels (``runs/handoff.rst``).
+
+=====================================  ==================  ==================
+Figure                                 release 1.2         release 1.3
+=====================================  ==================  ==================
+core hold buffers                      952                 850
+top hold buffers                       2,167               1,497
+core cells, synthesized / placed       33,137 / 38,608     33,137 / 38,508
+top cells, synthesized / placed        7,224 / 13,342      7,224 / 12,692
+cluster cells, placed                  322,206             320,756
+SLVT share, core / top                 8.5% / 26.9%        8.6% / 13.3%
+core setup at SS / hold at FF          +13.4 / +9.5 ps     +14.8 / +10.5 ps
+top setup at SS / hold at FF           +19.0 / +15.3 ps    +10.7 / +12.6 ps
+flat timing, whole design              +13.4 / +9.5 ps     +10.7 / +10.5 ps
+flow's last reading against sign-off   not made            core within 0.8 ps,
+                                                           top within 1.5 ps
+                                                           but TT and FF setup
+port skew (clk), core / top            16.5 / 17.5 ps      16.4 / 15.5 ps
+ring_clk mean arrival at the top, SS   720 ps              456 ps
+core power at the workload (estimate)  43.5 mW             43.6 mW
+cluster power (estimate)               353.1 mW            353.0 mW
+static IR drop VDD, core / top         0.284% / 0.782%     0.285% / 0.718%
+mutants, core / top (all, control)     28/30, 18/20 /      28/30, 18/20 /
+                                       28/30, 20/20        28/30, 20/20
+ingress / egress latency               5 / 4 cycles        5 / 4 cycles
+=====================================  ==================  ==================
+
+Every other figure of release 1.2 is kept: utilization (60.0%), the channels
+(11.07 um), the throughput (8.00 and 6.00), coverage (100% outside the
+exclusions), scan shift of every chain, the four-state runs, equivalence and
+the hand-off read-back. The top's setup at SS fell from +19.0 to +10.7 ps,
+above the aim of 10 ps: the top's routed repair now holds the ingress paths of
+``u_station0`` between the two (section Repair margins of the specification).
+
+Open and unchecked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core still holds 850 hold buffers, against an aim of 500. On one repair
+  after routing, about 800 endpoints of the core need at least one cell to
+  reach 10 ps, many of them behind the skew between clock gates' branches
+  (``u_mu0_gate`` and ``u_mu1_gate`` differ by 43 ps at FF). Four attempts
+  (``runs/correlation.rst``: the routed repair alone, its margin at sign-off's
+  aim, a tighter tree skew bound, larger hold cells) did not bring the count
+  there.
+* The routed repair reads the layout tool's own extraction, which reads the
+  top's spine 12 to 13 ps faster than OpenROAD's, so the top's margins carry
+  that offset, and the ingress window of ``u_station0`` costs about 1,100 hold
+  buffers. The top holds 1,497 against a bound of 1,500.
+* The flow's last reading of the top differs from sign-off by 4.4 ps of setup
+  at TT and 21.3 ps at FF, on egress outputs whose reference register at the
+  mean the two timers pick differently. Both lie over 120 ps.
+* Port skew on ``clk`` stays over release 1.1's (core 16.4 against 12.2 ps,
+  top 15.5 against 9.2 ps; limit 34 ps). The causes are in
+  ``runs/clock_figures.rst``: the core's early port registers sit on free
+  leaves while the gated registers, now over half, pull the mean later, and
+  the top's ``u_station0`` lands after the mean. The fixes there were
+  estimated and not made. The ring clock's arrival at the top came back to
+  456 ps at SS.
+* ``make handoff`` reads every view of both levels back, but its port
+  comparison fails on ``ingress_ready``, whose view lies 14.1 ps before flat
+  timing against a tolerance of 12 ps (7.6 ps in release 1.2). The cause was
+  not found (``runs/handoff.rst``).
+* Flat timing's least setup inside the cores was not split out from the whole
+  design's +10.7 ps, which lies at the top's ingress ports.
+* A calibration of the wire estimates by layer was not made; the record gives
+  why.
+* The SRAMs' typical-only views, the one RC corner of the extraction rules, the
+  lumped output loads of the hand-off views, the chip-side assumptions, the
+  mutant survivors (core 1, 14, 96, 106; top 13, 22) and the registers on free
+  clocks stand as in release 1.2.
+
 Release 1.2
 -----------
 

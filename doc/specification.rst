@@ -601,9 +601,9 @@ the early ones from the fast corner's, as sign-off counts them one corner at a
 time. At the top it passes over the registers of ``u_station0``, whose branch
 the ingress registers share, so that the ingress paths get no reconvergence
 credit that sign-off would not give (section Repair margins).
-On run top-r6 (the closing run of commit b72c542) the mean clock arrival at
-the top's registers is 724 ps at SS, 579 ps at TT and 498 ps at FF, and port
-skew on ``clk`` in ``func`` is at most 17.5 ps against a limit of 34 ps. The
+On run top-r7 (the closing run of commit ebd319c) the mean clock arrival at
+the top's registers is 752 ps at SS, 604 ps at TT and 522 ps at FF, and port
+skew on ``clk`` in ``func`` is at most 15.5 ps against a limit of 34 ps. The
 run records are ``runs/top_clock_tree.rst``, ``runs/top_port_paths.rst`` and
 ``runs/top_core_taps.rst``.
 
@@ -1047,19 +1047,19 @@ count of placed cells.
    * - ``neuron_core``
      - 34,000
      - 33,137
-     - 38,608
+     - 38,508
      - 9,253
-     - core-r7
+     - core-r8
    * - ``kasai_nc``, the top's own cells
      - 28,000
      - 7,224
-     - 13,342
+     - 12,692
      - 1,742
-     - top-r6
+     - top-r7
    * - cluster, eight cores and the top
      - about 300,000
      - 272,320
-     - 322,206
+     - 320,756
      - 75,766
      -
 
@@ -1069,15 +1069,12 @@ ring head and the reset synchronizers, since the cores are hardened and
 counted on their own. Its synthesized logic is therefore a quarter of the
 estimate.
 
-Placement, the clock trees and routing add 5,471 cells to a core and
-6,118 to the top, mostly buffers for timing repair, hold buffers (952 in
-a core and 2,167 in the top) and the clock trees. Until release 1.1 a core
+Placement, the clock trees and routing add 5,371 cells to a core and
+5,468 to the top, mostly buffers for timing repair, hold buffers (850 in
+a core and 1,497 in the top) and the clock trees. Until release 1.1 a core
 took 3,553 hold buffers, and the reasons for the fall are in
-``runs/core_power.rst``. The routed core holds 3,172 buffers, 7,420
-inverters, 73 clock gates and 80 tie cells, with 8.5% SLVT
-cells. The
-routed top holds 6,061 buffers, 1,409 inverters, 23 clock gates and 71
-tie cells, with 26.9% SLVT cells. The cluster as placed is 7% above the
+``runs/core_power.rst`` and ``runs/correlation.rst``. The routed core has
+8.6% SLVT cells and the routed top 13.3% (run top-r7). The cluster as placed is 7% above the
 estimate, because the cores' added buffers outweigh the top's shortfall. A core also
 holds 5,460 tap cells and the top 10,872.
 
@@ -1295,4 +1292,6 @@ check caught 28 of 30 and 18 of 20, and its new survivor is caught by the
 project's own bound checker (``runs/mutants.rst``). The interface, the
 latencies and the throughput are unchanged. In the closing run of commit
 b72c542 both levels give SIGNOFF PASS (core-r7 and top-r6) and every own check
-passes (``runs/closing.rst``).
+passes (``runs/closing.rst``). Release 1.3 kept this RTL and changed the
+layout flows; its closing run of commit ebd319c gives SIGNOFF PASS at both
+levels as well (core-r8 and top-r7).

@@ -325,3 +325,21 @@ What was not checked
 * The flow's own figure check reads the top on the flow's parasitics with a set
   of port registers of its own (16.7 ps for top-r5 and 12.9 ps for top-r6 at
   SS), and it was not reconciled with sign-off's set.
+
+Release 1.3
+-----------
+
+Release 1.3 changed the repairs and not the trees (``runs/correlation.rst``).
+In its closing run (core-r8, top-r7) port skew on ``clk`` reads 16.4 ps in the
+core and 15.5 ps at the top, and ``ring_clk`` reaches the top's registers at
+456 ps at SS (330 ps at TT, 259 ps at FF), back near release 1.1's 472 ps. The
+ring clock's tree was not changed on purpose, so its return follows the
+builder's new balance on the new core views, as its move did in release 1.2.
+
+The higher port skew figures are kept in release 1.3. Both lie under half the
+limit of 34 ps, and the port paths they bear on pass sign-off at both levels.
+The fixes above (the core's early port leaves sized down, the trunk's last pad
+trimmed and the late leaves of ``u_station0`` sized up) were estimated on
+release 1.2's layouts and not made. At the top they would move the clock of
+the ingress registers, whose paths now sit between setup and hold at +10.7
+and +12.6 ps (``runs/correlation.rst``), so they need a run of their own.

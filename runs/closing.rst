@@ -1,6 +1,92 @@
 Closing run
 ===========
 
+Closing run at commit ebd319c
+-----------------------------
+
+After release 1.2 the flows changed as recorded in ``runs/correlation.rst``:
+hold repaired once on extracted wires at both levels, no repair on the top's
+global routes, port references by corner in the routed repair, margins from
+the measured offsets, and the flows' last reading on OpenROAD's extraction
+(commits b3507b7 to ebd319c). The RTL, the constraints of the modes and the
+placement are release 1.2's. ``make signoff SIGNOFF_FLAGS=--record`` ran from
+a clean clone of commit ebd319c into an empty build folder, on 2026-12-25 from
+09:10 to 11:18, 128 minutes on 15 cores, with a dry run of ``.ci/run`` on the same commit beside it
+for its first 29 minutes (exit 0). The whole runs are core-r8 and top-r7, and
+flat timing is flat-r10. The routed DEFs are byte for byte those of core-u1
+and top-u6. The closing run of commit b3507b7 before it had been stopped after
+its core passed, because its top missed hold (``runs/correlation.rst``). The
+driver's summary::
+
+    PASS  flow                   both levels to GDS, placed views and routed core views
+    PASS  signoff neuron_core    SIGNOFF PASS, 28 passed
+    PASS  signoff kasai_nc       SIGNOFF PASS, 29 passed
+    PASS  flat timing            4 runs, setup +10.7 ps (func SS), hold +10.5 ps (func FF)
+    PASS  figures                21 passed, 0 failed, SLVT 8.6% / 13.3%, port skew clk at most 16.2 ps
+    PASS  layout neuron_core     15 checks ok
+    PASS  layout kasai_nc        35 checks pass
+    PASS  four-state neuron_core reset_min, no control output unknown
+    PASS  four-state kasai_nc    reset_min BENCH PASS, 21 s
+    PASS  scan shift neuron_core 2 of 2 chains shift
+    PASS  scan shift kasai_nc    18 of 18 chains shift
+    PASS  flat latency           ingress 5 cycles (bound 6), egress 4 (bound 6)
+    SIGN-OFF PASS: 12 of 12 items pass, 128 min (logs in build/signoff_all)
+
+Before and after, against the closing run of release 1.2 (core-r7, top-r6,
+flat-r9):
+
+=============================================  ====================  ====================
+Figure                                         core-r7, top-r6,      core-r8, top-r7,
+                                               flat-r9               flat-r10
+=============================================  ====================  ====================
+core hold buffers                              952                   850
+core cells, synthesized / placed               33,137 / 38,608       33,137 / 38,508
+core SLVT share                                8.5%                  8.6%
+core setup at SS / hold at FF                  +13.4 / +9.5 ps       +14.8 / +10.5 ps
+core power at the workload (estimate)          43.5 mW               43.6 mW
+core IR drop, VDD / VSS                        0.284% / 0.269%       0.285% / 0.273%
+core port skew, ``clk``                        16.5 ps               16.4 ps
+top hold buffers                               2,167                 1,497
+top cells, synthesized / placed                7,224 / 13,342        7,224 / 12,692
+top SLVT share                                 26.9%                 13.3%
+top setup at SS / hold at FF                   +19.0 / +15.3 ps      +10.7 / +12.6 ps
+top port skew, ``clk``                         17.5 ps               15.5 ps
+top mean arrival of ``clk``, SS/TT/FF          724 / 579 / 498 ps    752 / 604 / 522 ps
+top mean arrival of ``ring_clk``, SS/TT/FF     720 / 553 / 458 ps    456 / 330 / 259 ps
+top IR drop, VDD / VSS                         0.782% / 0.822%       0.718% / 0.759%
+cluster cells, placed                          322,206               320,756
+cluster power at the workload (estimate)       353.1 mW              353.0 mW
+worst setup path of the top                    ``egress_ready`` to   ``ingress_data[16]``
+                                               station 0's           to station 0's
+                                               ``out_valid[0]``      ``head_data[16]``
+worst hold path of the top                     ``ingress_data[30]``  ``ingress_valid`` to
+                                               to ``skid_data[30]``  ``head_valid``
+flat setup / hold, top and boundary            +19.0 / +15.3 ps      +10.7 / +12.6 ps
+flat setup / hold, whole design                +13.4 / +9.5 ps       +10.7 ps (top) /
+                                               (in the cores)        +10.5 ps (cores)
+mutants, core all / control                    28/30, 18/20          28/30, 18/20
+mutants, top all / control                     28/30, 20/20          28/30, 20/20
+latency, ingress / egress                      5 / 4 cycles          5 / 4 cycles
+=============================================  ====================  ====================
+
+The flows' last reading, which times every mode and corner in a session of its
+own on OpenROAD's extraction, read the core within 0.8 ps of sign-off in every
+mode and corner, and the top within 1.5 ps except setup at TT (4.4 ps) and FF
+(21.3 ps). There the worst setup is an egress output, and the last reading and
+sign-off picked different registers at the same mean (at FF
+``u_station3.u_fork.u_buffer.head_data[16]`` against ``head_data[60]``, both at
+521.5 ps), whose clock paths give the output different reconvergence credit.
+Both figures lie over 120 ps. The correlation tables of this run are in
+``runs/correlation.rst``.
+
+Flat timing (flat-r10) reads the top and the paths across the cores' pins at
++10.7 ps of setup and +12.6 ps of hold, on the event ports of ``u_station0``,
+and the whole design's least hold at +10.5 ps inside the cores: each the figure
+of the level's own sign-off. Its least setup inside the cores was not split
+out from the whole design's in this run. ``make handoff`` on this build reads
+every view back, and its port comparison fails on ``ingress_ready`` by 2.1 ps
+beyond its tolerance (``runs/handoff.rst``).
+
 Closing run at commit b72c542
 -----------------------------
 

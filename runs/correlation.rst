@@ -94,6 +94,54 @@ layouts the top's routed repair read its worst hold at +25.1 ps where sign-off
 read +15.3 ps, and the core's flow read its worst setup at +8.0 ps where
 sign-off read +13.4 ps.
 
+Release 1.3's layouts
+---------------------
+
+``make correlation-core`` and ``make correlation-top`` on the closing build of
+commit ebd319c (core-r8, top-r7). The stage rows are for the routed stage, the
+one whose reading now decides hold (the earlier stages keep the scatter of the
+tables above, with hold repaired there only past it). Offsets in ps.
+
+=========  =====  ==================  ======  =======  ======  ======  ===========
+Level      Check  Endpoint class      Count   Mean     Spread  Near    Near worst
+                                                                worst   mean
+=========  =====  ==================  ======  =======  ======  ======  ===========
+core       setup  register data         9199    -19.6   341.1     880         -7.7
+core       hold   macro pin             1909     +2.3     1.7    1280         +1.9
+core       hold   port                    52    -20.2     8.0      42        -24.1
+core       hold   register data         9068     -0.3     2.5    6882         -0.0
+core       hold   scan input            9239     +0.6     0.5    9182         +0.6
+top        setup  register data         1673     +0.8     8.1     444         -0.5
+top        setup  port                    75    -50.5    14.8       1        -57.2
+top        hold   macro pin              416     +1.9     5.8      60         +4.8
+top        hold   register data         1673     +1.9     4.5     705         +2.3
+top        hold   scan input            1734     +0.8     1.0    1727         +0.8
+=========  =====  ==================  ======  =======  ======  ======  ===========
+
+The flows' last reading against sign-off's (s-o) worst figures:
+
+=====  ======  =================  =================  =================  =================
+Mode   Corner  Core setup         Core hold          Top setup          Top hold
+               (flow / s-o)       (flow / s-o)       (flow / s-o)       (flow / s-o)
+=====  ======  =================  =================  =================  =================
+func   SS      +14.0 / +14.8      +27.0 / +27.0      +10.8 / +10.7      +53.1 / +53.2
+func   TT      +87.7 / +87.3      +15.8 / +15.8      +121.3 / +125.7    +35.9 / +35.9
+func   FF      +125.3 / +125.2    +10.5 / +10.5      +168.9 / +190.2    +12.7 / +12.6
+shift  SS      +119.7 / +119.8    +27.0 / +27.0      +1588.0 / +1586.5  +53.1 / +53.2
+shift  TT      +298.9 / +299.2    +15.8 / +15.8      +1724.3 / +1723.5  +35.9 / +35.9
+shift  FF      +392.6 / +392.8    +10.5 / +10.5      +1796.3 / +1795.8  +12.7 / +12.6
+=====  ======  =================  =================  =================  =================
+
+Every reading lies within 0.8 ps of sign-off's but the top's setup at TT and
+FF. There the worst setup is an egress output (``egress_valid``), and the last
+reading and sign-off count it from different registers at the same mean (at FF
+``u_station3.u_fork.u_buffer.head_data[16]`` and ``head_data[60]``, both at
+521.5 ps), whose clock paths give it different reconvergence credit. Both lie
+over 120 ps of slack. The routed stage of the core still reads its output
+ports about 20 ps worse than sign-off in both checks, on the safe side; the
+routed repair's own reading of the top after its last round was +12.7 ps of
+setup and +25.0 ps of hold, against sign-off's +10.7 and +12.6 ps.
+
 Causes
 ------
 

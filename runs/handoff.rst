@@ -11,6 +11,34 @@ parasitics of the corner. The check then reads every view of a level back,
 once for each mode, and compares the top's south-edge ports with flat timing.
 *Kasai-NC integration notes*, section Hand-off views, gives what it judges.
 
+Layouts of release 1.3
+----------------------
+
+``make handoff`` ran in the clone of the closing run of commit ebd319c, on its
+layouts and sign-off runs (core-r8 and top-r7) and its flat timing
+(flat-r10). Its first try ran before flat timing had written its port paths
+and stopped on that (``the session wrote no port_paths.txt``); the second ran
+after it. The core passes. The top reads every view back, and its port
+comparison fails on one port::
+
+    hand-off neuron_core: every view read back, ports and arcs complete
+    hand-off kasai_nc: ingress_ready: the view's output is 1062.9 ps, flat timing's 1081.1 ps
+    hand-off kasai_nc: failed
+
+=========================  ==========  ================================  ======================
+Ports                      Rows        view - (flat - wire), ps          wire, ps
+=========================  ==========  ================================  ======================
+inputs, setup              66          -1.5 to +5.3                      not taken off
+outputs, clock-to-output   66          -14.1 to -2.9                     2.9 to 7.8
+=========================  ==========  ================================  ======================
+
+``ingress_ready`` comes from the reset synchronizer's last stage
+(``u_rst_sync/stage4_q``) and lies 14.1 ps before flat timing in the view,
+against 7.6 ps in release 1.2 and a tolerance of 12 ps; every other output lies
+within 8.0 ps. The cause was not found in this release, and the damaged copies
+(``make handoff-damaged``) were not run on these views. The miss stands as a
+listed failure of the hand-off check.
+
 Layouts of release 1.2
 ----------------------
 

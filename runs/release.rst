@@ -1,6 +1,20 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+After the closing run of commit ebd319c (``runs/closing.rst``), the sign-off
+command ran once more at each level with ``--release`` on that run's clone and
+build, with the ``runs/signoff.csv`` that the closing run had just written and
+an empty ``signoff/pending``: the core first with ``-j 4``, beside the hand-off
+views, and the top after it with ``-j 6``, with the commands of release 1.1
+below. Verdicts::
+
+{VERDICTS}
+
+{RELEASE_TEXT}
+
 Release 1.2
 -----------
 

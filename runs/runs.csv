@@ -57,3 +57,13 @@ top-t2,2026-12-25,top-t1 with power recovery after global routing,kasai_nc,stopp
 top-t3,2026-12-25,top-t1 without repair on global routes and routed hold margin 16,kasai_nc,GDS on core-s1's views; sign-off slack and clocks only,14.1,0,8.4,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
 core-c6,2026-12-25,b3507b7,neuron_core,GDS; whole sign-off PASS (28) in a closing run stopped at the top,17.0,0,10.5,not measured,0,26325 (die 100.000 x 263.250),correlation.rst
 top-c6,2026-12-25,b3507b7,kasai_nc,GDS on core-c6's views; sign-off slack in CI's dry run failed (hold at ingress),-2.4,-2.4,-12.7,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+core-u1,2026-12-25,ebd319c (settings as committed),neuron_core,GDS; flow's last reading only,14.0,0,10.5,not measured,not checked,26325 (die 100.000 x 263.250),correlation.rst
+top-u1,2026-12-25,226f341 with routed margins 14 / 12 / 15,kasai_nc,GDS on core-u1's views; flow's last reading only,3.3,not measured,7.4,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-u2,2026-12-25,top-u1 with routed margins 25 / 23 / 19,kasai_nc,GDS on core-u1's views; flow's last reading only,9.5,not measured,1.0,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-u3,2026-12-25,top-u1 with the reference outside u_station0 and margins 25 / 12 / 15,kasai_nc,GDS on core-u1's views; flow's last reading only,13.6,not measured,2.3,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-u4,2026-12-25,top-u3 with hold margin 25,kasai_nc,GDS on core-u1's views; flow's last reading only,13.2,not measured,8.3,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-u5,2026-12-25,top-u4 with more rounds for hold,kasai_nc,GDS on core-u1's views; flow's last reading only,13.2,not measured,8.3,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+top-u6,2026-12-25,ebd319c (top-u5 keeping 6 ps of setup),kasai_nc,GDS on core-u1's views; flow's last reading only,10.8,not measured,12.6,not measured,not checked,255922 (die 230.904 x 1108.350),correlation.rst
+core-r8,2026-12-25,ebd319c,neuron_core,GDS; whole sign-off PASS in the fifth closing run (layout equal to core-u1),14.8,0,10.5,not measured,0,26325 (die 100.000 x 263.250),closing.rst
+top-r7,2026-12-25,ebd319c,kasai_nc,GDS on core-r8's routed views; whole sign-off PASS in the fifth closing run (layout equal to top-u6),10.7,0,12.6,not measured,0,255922 (die 230.904 x 1108.350),closing.rst
+flat-r10,2026-12-25,ebd319c,kasai_nc flat with eight routed cores (layouts of core-r8 and top-r7; sign-off's parasitics),flat timing (func and shift at SS and FF) in the fifth closing run,10.7,0.0,10.5,not applicable,not applicable,255922 (die 230.904 x 1108.350),closing.rst
