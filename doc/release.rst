@@ -1,10 +1,15 @@
 Kasai-NC releases
 =================
 
-Release 1.3
------------
+Release 1.3, not declared
+-------------------------
 
-Release 1.3 is commit {RELCOMMIT}. It changes the layout flows and their
+Release 1.3 is not declared. Its closing run, of commit ebd319c, gave SIGNOFF
+PASS at both levels and passed every own check of ``make signoff``, and the
+release runs on that build passed at the core (29 checks); the top's release run had passed 26 of its checks and was still in its DRC check when this record was written, so its verdict is not recorded, but ``make handoff`` fails its port
+comparison on one port (below), and the release is to keep every figure of
+release 1.2, the hand-off read-back among them. Release 1.2 stays the latest.
+The candidate changes the layout flows and their
 records, and keeps the RTL, the interface, the latencies (5 cycles in and 4
 out) and the throughput of release 1.2. Hold is now repaired once, on extracted
 wires after routing, at both levels; the earlier stages repair only misses
@@ -43,9 +48,9 @@ both levels (runs core-r8 and top-r7) and passed every own check: flat timing
 (flat-r10), the figures that the command does not measure, the layout checks,
 the four-state runs, scan shift of both levels and both latency bounds on the
 flat routed netlist (``runs/closing.rst``). On the same build the sign-off
-command then ran with ``--release`` at each level ({RELEASE_VERDICTS},
-``runs/release.rst``), and ``make handoff`` built and read back the views of
-both levels (``runs/handoff.rst``).
+command then ran with ``--release`` at each level (core SIGNOFF PASS 29; top not finished in the session,
+``runs/release.rst``), and ``make handoff`` built the views of both levels and
+read them back, with the miss below (``runs/handoff.rst``).
 
 =====================================  ==================  ==================
 Figure                                 release 1.2         release 1.3
@@ -72,15 +77,15 @@ mutants, core / top (all, control)     28/30, 18/20 /      28/30, 18/20 /
 ingress / egress latency               5 / 4 cycles        5 / 4 cycles
 =====================================  ==================  ==================
 
-Every other figure of release 1.2 is kept: utilization (60.0%), the channels
-(11.07 um), the throughput (8.00 and 6.00), coverage (100% outside the
-exclusions), scan shift of every chain, the four-state runs, equivalence and
-the hand-off read-back. The top's setup at SS fell from +19.0 to +10.7 ps,
+Every other figure of release 1.2 is kept but the hand-off read-back:
+utilization (60.0%), the channels (11.07 um), the throughput (8.00 and 6.00),
+coverage (100% outside the exclusions), scan shift of every chain, the
+four-state runs and equivalence. The top's setup at SS fell from +19.0 to +10.7 ps,
 above the aim of 10 ps: the top's routed repair now holds the ingress paths of
 ``u_station0`` between the two (section Repair margins of the specification).
 
-Open and unchecked in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Open and unchecked in the release 1.3 candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A core still holds 850 hold buffers, against an aim of 500. On one repair
   after routing, about 800 endpoints of the core need at least one cell to

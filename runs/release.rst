@@ -11,9 +11,14 @@ an empty ``signoff/pending``: the core first with ``-j 4``, beside the hand-off
 views, and the top after it with ``-j 6``, with the commands of release 1.1
 below. Verdicts::
 
-{VERDICTS}
+    SIGNOFF PASS neuron_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    kasai_nc: not finished (26 checks passed, DRC still running when the session ended)
 
-{RELEASE_TEXT}
+The core's run took 30 minutes and gave the closing run's figures. The top's
+run, started after it, had passed every check but DRC after 63 minutes and had
+not ended; its verdict is not recorded. Release 1.3 is not declared in any
+case, because ``make handoff`` fails its port comparison on one port
+(``runs/handoff.rst``).
 
 Release 1.2
 -----------
