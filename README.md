@@ -23,9 +23,11 @@ mean. That took the top's hold buffers from 2,167 to 1,497 and its SLVT share
 from 26.9% to 13.3%, and the core's hold buffers from 952 to 850. The flows'
 last reading of each routed level times every mode and corner as sign-off
 does. The RTL, the latencies, the throughput and the interface are release
-1.2's. **Release 1.3 is not declared:** `signoff run --release` passed at the core (29 checks); the top's release run had passed 26 of its checks and was still in its DRC check when this record was written, so its verdict is not recorded on the
-build of that closing run, but the hand-off read-back fails on one port
-(`ingress_ready`, 2.1 ps beyond its tolerance), and release 1.3 is to keep
+1.2's. **Release 1.3 is not declared.** On the build of that closing run
+`signoff run --release` passed at the core (29 checks), and the top's release
+run had passed 26 checks and was still in DRC when this was written. The
+hand-off read-back fails on one port (`ingress_ready`, 2.1 ps beyond its
+tolerance), and release 1.3 is to keep
 every figure of release 1.2 ([doc/release.rst](doc/release.rst)). The latest
 release is therefore **release 1.2**, commit 2e1d966. **Release 1.1** is commit c2b1dec and
 **release 1.0** is commit 663d824; `signoff run --release` passed at both
