@@ -197,8 +197,9 @@ part of sign-off's bench and gate-level simulation checks at its level.
        4,104 flits, and two make 8,208, so buffering for 4,096 flits can
        deadlock.
      - serious
-     - The contract asks for 4,104 flits of buffering for each outstanding
-       end of timestep, or a separate traffic class for egress.
+     - The contract asks for 513 flits of buffering for each core named in
+       an outstanding end of timestep (4,104 when all eight are named), or a
+       separate traffic class for egress.
      - top bench run ``egress`` for the blocked case. The figure of 4,104
        flits rests on the interface's rule of at most two flits a group
        of four neurons, and no test counts the flits of a sweep.

@@ -19,6 +19,8 @@ ring clock     ``ring_clk``                10 ns       10 ns
 
 The two clocks are asynchronous to each other. Every port below except the
 resets is sampled or launched on the rising edge of the clock named for it.
+``ring_clk`` may stop while no packet is on the ring, and ``clk`` while, in
+addition, no flit, sweep, clear or ring access is in the cluster.
 
 Top-level ports
 ---------------
@@ -50,7 +52,9 @@ Port                    Dir    Width   Clock         Use
 
 A transfer on ingress or egress happens at a rising edge of ``clk`` at which
 valid and ready are both high. Valid must not depend on ready, and the data
-must stay unchanged while valid is high and ready is low.
+must stay unchanged while valid is high and ready is low. ``ingress_valid``
+may fall without a transfer. ``egress_valid`` stays high until its flit is
+taken, unless ``rst_n`` resets the cluster first.
 
 Scan chains at the top: chain 2k is the core-clock chain of ``u_core``\ k and
 chain 2k+1 its ring-clock chain (k = 0 to 7), chain 16 holds the top's own
@@ -168,6 +172,7 @@ Slot bits     Field       Meaning
 ============  ==========  =====================================================
 
 Bits 62:44 are reserved because two slots and the kind take only 45 bits.
+Every bit of an invalid slot is 0.
 
 Rules for the output of one core:
 
@@ -314,16 +319,21 @@ Offset  Name           Bits   Reset        Meaning
 0       THRESHOLD      7:0    0            emit when the change exceeds this
 1       SHIFT          4:0    0            right shift of the requantization
 2       STATUS         2:0    0            read only: bit 0 sweep running,
-                                           bit 1 datapath busy, bit 2 clear
-                                           running
+                                           bit 1 a spike between row lookup
+                                           and bank write, or a clear writing
+                                           the banks, bit 2 clear running
 ======  =============  =====  ===========  ====================================
 
 A read replaces the data bytes with the value read, bytes beyond the width
-with 0. A write takes the data bytes as they pass the addressed core, and
-passes them on unchanged. Clear ignores the address and the data, and sets
-every pre-activation and every last-sent value of the core to 0, taking about
-130 core-clock cycles; the lookup and synapse memories and the registers keep
-their contents.
+with 0. A read that is not done passes the data bytes on unchanged. A write
+takes the data bytes as they pass the addressed core, and passes them on
+unchanged. Clear ignores the address and the data, and sets every
+pre-activation and every last-sent value of the core to 0, taking 131
+core-clock cycles from the first edge that sees its request. The lookup and
+synapse memories and the registers keep their contents. STATUS reads 0x06
+from the fourth to the 68th of those cycles, while the clear writes the banks,
+and 0x04 for the rest of them. During a sweep, also one held by egress, it
+reads 0x01.
 
 A ring access is taken as done once the ring node has seen the core's answer.
 A core reset after that leaves the status at done, and a read still returns
@@ -333,12 +343,13 @@ addressed to a core returns exactly one of bits 0 to 3 from that core. A clear
 is answered done when it starts, and the core returns busy to accesses until
 it ends. Reads of THRESHOLD, SHIFT and STATUS are served while the datapath is
 busy; every other access then returns busy. An error (bit 3) is reported
-whether or not the core is in reset.
+whether or not the core is in reset or busy.
 
 Each access fits in the gaps of its packet when the ``ring_clk`` period is at
 least three times the ``clk`` period, as it is in ``func``. At a smaller ratio
-an access can miss its packet: the status then says busy, a write may still
-take effect, and the core finishes the access before it takes the next one.
+an access can miss its packet: the status then says busy, a write or a clear
+may still take effect, and the core finishes the access before it takes the
+next one.
 The ring is not used in ``shift`` mode.
 
 Status byte, each bit ORed in by every core that acts on the packet:
@@ -347,7 +358,9 @@ Status byte, each bit ORed in by every core that acts on the packet:
 Bit     Name           Meaning
 ======  =============  ===========================================================
 0       done           the access was carried out
-1       busy           the core's datapath was active; nothing was done
+1       busy           the core's datapath was active, or the access missed its
+                       packet; nothing was done, except that a write or a clear
+                       that missed its packet may still take effect
 2       reset          the core clock domain was in reset; nothing was done
 3       error          unknown command or target, offset out of range, a write to
                        STATUS, or a broadcast read; nothing was done
@@ -387,9 +400,11 @@ Ring access while the datapath works                The datapath wins. An access
                                                     the core while any spike is between row
                                                     lookup and bank write, or while a sweep or
                                                     a clear runs, returns busy and does
-                                                    nothing. An access that finds the core
-                                                    idle holds new spikes and the sweep start
-                                                    for the few cycles that it takes.
+                                                    nothing, except reads of THRESHOLD,
+                                                    SHIFT and STATUS, which are served. An
+                                                    access that finds the core idle holds
+                                                    new spikes and the sweep start for the
+                                                    few cycles that it takes.
 Ring write to a neuron or memory word also          Cannot happen: see the previous row.
 written by the datapath
 Two packets addressed to one core, back to back     The second is served after the first has
@@ -405,14 +420,17 @@ asynchronously and is synchronized in every clock domain of every level. Two sta
 release it on the domain's clock, and that last stage alone resets registers,
 gates the clock gates open and holds the ready signals low. A domain is *in
 reset* while that last stage is low. With ``test_mode`` high the synchronizers
-are bypassed and the reset port drives that signal directly.
+are bypassed and the reset port drives that signal directly. With
+``test_mode`` high and ``scan_en`` low the cluster otherwise works as in
+``func``.
 
 ``rst_n`` alone resets every core-clock register of the top and of each core:
 every flit in the spine and in the cores is discarded, the event and output
-FIFOs are emptied, a sweep stops and THRESHOLD and SHIFT return to 0.
-Memories keep their contents. ``ingress_ready``, ``egress_valid`` and each
-core's ``event_in_ready`` and ``event_out_valid`` are low while their domain is
-in reset. The ring domain keeps running: a packet that addresses a core in
+FIFOs are emptied, a sweep or a clear stops (a stopped clear leaves each
+pre-activation and last-sent value either 0 or as it was), and THRESHOLD and
+SHIFT return to 0. Memories keep their contents. ``ingress_ready``,
+``egress_valid`` and each core's ``event_in_ready`` and ``event_out_valid``
+are low while their domain is in reset. The ring domain keeps running: a packet that addresses a core in
 reset passes with status bit 2 set, and a write that was already handed to the
 core before the reset may or may not take effect.
 
@@ -421,7 +439,8 @@ discarded, ``ring_out_frame`` is low and ``ring_in`` bytes are ignored while
 the ring domain is in reset. The core clock domain keeps running, and an
 access already handed to it completes there with its result dropped. A packet
 that reaches the core while that earlier access is still open (a clear takes
-longer than the minimum ring reset) returns busy and does nothing.
+longer than the minimum ring reset) returns busy and does nothing, except
+reads of THRESHOLD, SHIFT and STATUS, which are served.
 
 In the top, each station passes the core-clock reset up through a register
 of its own, and ``u_station1`` to ``u_station3`` register it once more for
@@ -462,17 +481,22 @@ completes at an edge before its domain is in reset, which includes up to three
 ``clk`` edges after ``rst_n`` falls, is discarded with the rest. Ready outputs
 rise on the fourth edge of their clock after the reset rises (the fifth, where
 the rise misses the first stage's recovery time), and a transfer offered in
-that first cycle is taken.
+that first cycle is taken. The ring has no ready. The first packet after
+``ring_rst_n`` rises may start with its route byte sampled on the sixth
+``ring_clk`` edge after the rise, or later, because the ring head and the
+cores can release the reset one edge apart.
 
 Integration contract
 --------------------
 
 The cluster holds its ingress while a sweep waits on egress, so egress must
-never wait on ingress. Each end of timestep can make each of the eight cores
-emit 512 event flits and its end flit, 4,104 flits in all. The router must
-either carry egress in a traffic class that never waits on the cluster's
-ingress, or hold 4,104 flits of buffering for each end of timestep that it has
-sent and whose eight end flits have not all returned, and send no further end
-of timestep while that buffering is not free. Because a core's FIFO can hold
-an end, a spike and another end, a router that offers only 4,096 flits, or
-buffering for one timestep while sending the next end, can deadlock.
+never wait on ingress. An end of timestep can make each core named in its
+mask emit 512 event flits and its end flit, 4,104 flits when all eight are
+named. The router must either carry egress in a traffic class that never
+waits on the cluster's ingress, or hold 513 flits of buffering for each core
+named in an end of timestep that it has sent, until every core named in it
+has returned its end flit (4,104 flits when all eight are named), and send no
+further end of timestep while that buffering is not free. Because a core's
+FIFO can hold an end, a spike and another end, a router that offers only 4,096
+flits, or buffering for one timestep while sending the next end, can
+deadlock.

@@ -489,8 +489,8 @@ The ring node works wherever ``ring_clk`` is at least three times slower than
 ``clk`` at 0.68 ns, and at ratios of 3.0 and 3.1. If the answer misses its
 deadline (a clock ratio outside that range, or a handshake still open from
 before a ring reset), the node returns busy, the handshake finishes in the
-background and a write may still take effect. A packet error is answered with
-bit 3 even if the core is in reset.
+background and a write or a clear may still take effect. A packet error is
+answered with bit 3 even if the core is in reset or busy.
 
 The node drops the request as soon as it sees the answer, and the core holds
 its result and read data, through a core reset as well, until its next
@@ -1019,10 +1019,13 @@ to a 0.288 um M6 strap has only two cuts. With M6 straps 5 to 8 um from those
 points, the first grid lost most of its 110 mV on these short pieces of M5
 and their vias. So the M6 straps over a core lie in three bands of 18 straps, on the
 middle and the ends of the core's straps, with power and ground alternating
-0.384 um apart and ground exactly on the ends and power on the middle. An M7
-pair, 0.544 um straps 0.096 um apart, stands over every pair of M5 straps and
-joins the bands to the M8 mesh. The bands and M7 pairs take their positions
-from the core's abstract, and the mirrored cores have a grid of their own.
+0.384 um apart and ground exactly on the ends and power on the middle. M7
+pairs, 0.544 um straps 0.096 um apart, join the bands to the M8 mesh. They
+stand every 5.4 um from the core's first M5 pair, while the core's M5 pairs
+are 2.52 um apart, so an M7 pair lines up with an M5 pair only every 37.8 um,
+three times across a core. Elsewhere the current reaches the core's straps
+along the M6 bands. The bands and M7 pairs take their positions from the
+core's abstract, and the mirrored cores have a grid of their own.
 
 Cell counts and lanes
 ~~~~~~~~~~~~~~~~~~~~~

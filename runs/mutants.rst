@@ -118,9 +118,9 @@ The ring node's survivor in the top's control draw (number 90:
 cycle, instead of only when a request starts) was answered above by the
 interface's clocks. The interface also defines what happens when the ring
 clock is faster than a third of the core clock: an access can miss its
-packet, the status says busy, a write may still take effect, and the core
-finishes the access before it takes the next one. No run tested that, and it
-is where the mutant shows. A missed write is still crossing into the core
+packet, the status says busy, a write or a clear may still take effect, and
+the core finishes the access before it takes the next one. No run tested
+that, and it is where the mutant shows. A missed write is still crossing into the core
 when the next packet's address bytes pass the node, so with the mutant the
 write lands at the next packet's offset.
 
@@ -185,7 +185,8 @@ only with one) was answered by the ring node holding the request's fields
 until the acknowledge. That holds until a ring reset drops the request while
 the core still works on it. The interface says that the access then completes
 in the core with its result dropped, and that a packet reaching the core
-while it is still open returns busy and does nothing. With the mutant, the
+while it is still open returns busy and does nothing (reads of THRESHOLD,
+SHIFT and STATUS aside, which are served). With the mutant, the
 core's wait follows the next packet's target and can wait for the wrong
 memory.
 
