@@ -103,7 +103,7 @@ set_max_delay 9520 -from [get_ports scan_en] -to [get_clocks ring_clk]
 # Resets
 # rst_n and ring_rst_n assert asynchronously and are released through a synchronizer in every
 # domain of both levels. Their spread over the strip is bounded to a fifth of a ring clock period,
-# so that every synchronizer sees a reset edge within the same ring clock cycle.
+# so that the synchronizers release the reset at most one ring_clk edge apart.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

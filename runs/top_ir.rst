@@ -61,8 +61,11 @@ Fix
   ends of the core's straps. A band has nine straps of each net, 0.288 um wide
   and alternating 0.384 um apart, with ground centred on the end slivers and
   power on the middle.
-* An M7 pair (0.544 um straps, 0.096 um apart) stands over every pair of the
-  core's M5 straps, so each band is fed from above without running along M6.
+* M7 pairs (0.544 um straps, 0.096 um apart) stand every 5.4 um from the
+  core's first M5 pair and join the bands to the M8 mesh. On the final layouts
+  the core's M5 pairs are 2.52 um apart, so an M7 pair lines up with one of them only every
+  37.8 um, three times across a core, and elsewhere the current reaches the
+  core's straps along the M6 bands.
 * M8 and M9 are 1.6 um straps at a pitch of 5.2 um for both nets (was 12.5),
   over the whole die, so each bump's pad covers two or three straps of its
   net.
@@ -98,7 +101,7 @@ The rows ``kasai_nc:power`` and ``kasai_nc:ir`` left the pending list, since
 nothing fails under them.
 
 On the final layouts
--------------------
+--------------------
 
 On the final layouts of both levels (the core's 2.52 um straps and the top
 without DC clock gates, commit 421234d), run kasai_nc.pir3 gave 1.435% on VDD

@@ -2,8 +2,8 @@
 #
 # Sign-off draws each core's current from the middle and both ends of every M5 strap of the
 # core, and each M5 to M6 via has only two cuts (5.9 ohm). So the M6 straps over a core lie in
-# dense bands on those three lines, an M7 strap stands over every M5 strap to feed them, and M8
-# and M9 take the bumps' current across the die. M8 and M9 carry nothing else, and M9 takes the bumps.
+# dense bands on those three lines, M7 pairs join the bands to M8, and M8 and M9 take the bumps'
+# current across the die. M8 and M9 carry nothing else, and M9 takes the bumps.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -28,9 +28,11 @@ add_pdn_connect -grid strip -layers {M7 M8}
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # Cores
-# The core's M5 straps come in pairs every 5.4 um, ground first in R0 and power first when
-# mirrored, so each orientation has its own grid. Each M7 pair covers one M5 pair. Offsets
-# count to the middle of the first strap, from the core's lower left corner.
+# The core's M5 straps come in pairs every 2.52 um, ground first in R0 and power first when
+# mirrored, so each orientation has its own grid. The M7 pairs stand every 5.4 um from the
+# core's first M5 pair and line up with an M5 pair only every 37.8 um, three times across a
+# core. Elsewhere the current reaches the M5 straps along the M6 bands. Offsets count to the
+# middle of the first strap, from the core's lower left corner.
 proc core_supply_taps {} {
     set db [ord::get_db]
     set master [$db findMaster neuron_core]
@@ -63,7 +65,7 @@ set pair_x [expr {([dict get $taps VDD] + [dict get $taps VSS]) / 2.0}]
 set pair_x_mirrored [expr {[dict get $taps width] - ([dict get $taps VDD_last] + [dict get $taps VSS_last]) / 2.0}]
 set middle [expr {[dict get $taps height] / 2.0}]
 
-# M7 straps stand 0.32 um either side of an M5 pair, so each overlaps its own strap.
+# The two M7 straps of a pair stand 0.32 um either side of the middle of the core's first M5 pair.
 set m7_half_pair [expr {0.544 / 2 + 0.096 / 2}]
 set halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 
